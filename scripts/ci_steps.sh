@@ -1,0 +1,49 @@
+#!/usr/bin/env bash
+set -uo pipefail
+
+passed=0
+failed=0
+names=()
+
+step() {
+  local name="$1"
+  shift
+  echo "=== $name: $*"
+  if "$@"; then
+    passed=$((passed + 1))
+    echo "=== $name: pass"
+  else
+    failed=$((failed + 1))
+    names+=("$name")
+    echo "=== $name: FAIL"
+  fi
+}
+
+verdict() {
+  local log="$1"
+  tail -n 1 "$log" | grep -Eq '^SIGNOFF (PASS|OPEN|PARTIAL)'
+}
+
+signoff_step() {
+  local name="$1"
+  shift
+  local log="build/ci/$name.log"
+  mkdir -p build/ci
+  signoff run "$@" >"$log" 2>&1
+  local rc=$?
+  tail -n 40 "$log"
+  [ "$rc" -eq 0 ] && verdict "$log"
+}
+
+step top_function signoff_step top_function signoff/rob_top.toml --only lock,design,bench --out build/signoff/ci_top_function
+step bank_function signoff_step bank_function signoff/rob_bank.toml --only lock,design,bench --out build/signoff/ci_bank_function
+
+for extra in "$@"; do
+  step "$extra" make "$extra"
+done
+
+if [ "$failed" -gt 0 ]; then
+  echo "failed steps: ${names[*]}"
+fi
+echo "ci: $passed passed, $failed failed"
+[ "$failed" -eq 0 ]

@@ -1,0 +1,33 @@
+include = "signoff/rob_bank.limits.toml"
+design = "designs/rob_bank.json"
+
+[files]
+synth = "build/rob_bank/synth/1_synth.v"
+odb = "build/rob_bank/final/6_final.odb"
+gds = "build/rob_bank/final/6_final.gds"
+
+[[mode]]
+name = "func"
+sdc = ["constraints/rob_bank_func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/rob_bank_shift.sdc"]
+
+[[macro]]
+name = "fakeram_256x128"
+model = ["tb/models/fakeram_256x128.v"]
+
+[[macro]]
+name = "fakeram_256x64"
+model = ["tb/models/fakeram_256x64.v"]
+
+[[macro]]
+name = "fakeregfile_64x64"
+model = ["tb/models/fakeregfile_64x64.v"]
+
+[[inserted]]
+hold = { scan_en = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "scan flip-flops are swapped in and stitched after placement"
