@@ -10,9 +10,21 @@
     "rtl/rob_free_list.sv",
     "rtl/rob_bank.sv"
   ],
-  "inc": ["rtl"],
-  "clocks": [{"port": "clk", "period_ns": 1.0, "target_ns": 1.0}],
-  "reset": {"port": "rst_n", "active": "low", "sync": true},
+  "inc": [
+    "rtl"
+  ],
+  "clocks": [
+    {
+      "port": "clk",
+      "period_ns": 1.0,
+      "target_ns": 1.0
+    }
+  ],
+  "reset": {
+    "port": "rst_n",
+    "active": "low",
+    "sync": true
+  },
   "bench": {
     "top": "rob_tb",
     "instance": "dut.u_bank0",
@@ -34,15 +46,42 @@
       "tb/rob_tb.sv"
     ],
     "inc": [],
-    "data": ["tests/cases"],
+    "data": [
+      "tests/cases"
+    ],
     "seconds": 40,
-    "plusargs": ["+test=workload"]
+    "plusargs": [
+      "+test=workload",
+      "+test=rate",
+      "+test=admit",
+      "+test=beats",
+      "+test=abort",
+      "+test=ecc",
+      "+test=backpressure",
+      "+test=banks",
+      "+test=reset"
+    ]
   },
   "spec": "doc/specification.rst",
   "model": "model/rob_ref.py",
-  "macros": ["fakeram_256x128", "fakeram_256x64", "fakeregfile_64x64"],
+  "macros": [
+    "fakeram_256x128",
+    "fakeram_256x64",
+    "fakeregfile_64x64"
+  ],
   "platform": "asap7",
-  "flow": {"config": "flow/rob_bank/config.mk", "sdc": ["constraints/rob_bank_func.sdc"]},
-  "goal": {"figure": "cells", "claimed": null},
-  "lineage": {"kind": "own", "documents": []}
+  "flow": {
+    "config": "flow/rob_bank/config.mk",
+    "sdc": [
+      "constraints/rob_bank_func.sdc"
+    ]
+  },
+  "goal": {
+    "figure": "cells",
+    "claimed": null
+  },
+  "lineage": {
+    "kind": "own",
+    "documents": []
+  }
 }

@@ -24,22 +24,64 @@
     "rtl/rob_bank_shadow.sv",
     "rtl/rob_top.sv"
   ],
-  "inc": ["rtl"],
-  "clocks": [{"port": "clk", "period_ns": 1.0, "target_ns": 1.0}],
-  "reset": {"port": "rst_n", "active": "low", "sync": false},
+  "inc": [
+    "rtl"
+  ],
+  "clocks": [
+    {
+      "port": "clk",
+      "period_ns": 1.0,
+      "target_ns": 1.0
+    }
+  ],
+  "reset": {
+    "port": "rst_n",
+    "active": "low",
+    "sync": false
+  },
   "bench": {
     "top": "rob_tb",
-    "files": ["tb/rob_tb.sv"],
+    "files": [
+      "tb/rob_tb.sv"
+    ],
     "inc": [],
-    "data": ["tests/cases"],
+    "data": [
+      "tests/cases"
+    ],
     "seconds": 40,
-    "plusargs": ["+test=workload"]
+    "plusargs": [
+      "+test=workload",
+      "+test=rate",
+      "+test=admit",
+      "+test=beats",
+      "+test=abort",
+      "+test=ecc",
+      "+test=backpressure",
+      "+test=banks",
+      "+test=reset"
+    ]
   },
   "spec": "doc/specification.rst",
   "model": "model/rob_ref.py",
-  "macros": ["fakeregfile_128x64", "fakeram_256x128", "fakeram_256x64", "fakeregfile_64x64"],
+  "macros": [
+    "fakeregfile_128x64",
+    "fakeram_256x128",
+    "fakeram_256x64",
+    "fakeregfile_64x64"
+  ],
   "platform": "asap7",
-  "flow": {"config": "flow/rob_top/config.mk", "sdc": ["constraints/rob_top_func.sdc"]},
-  "goal": {"figure": "bench_both_beats_pct", "claimed": null},
-  "lineage": {"kind": "own", "documents": []}
+  "flow": {
+    "config": "flow/rob_top/config.mk",
+    "sdc": [
+      "constraints/rob_top_func.sdc"
+    ]
+  },
+  "goal": {
+    "figure": "bench_both_beats_pct",
+    "claimed": null
+  },
+  "lineage": {
+    "kind": "own",
+    "documents": []
+  }
 }

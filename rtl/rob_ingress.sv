@@ -40,6 +40,7 @@ module rob_ingress
   logic [DATA_BITS-1:0] port_data;
   flip_t port_flip;
   logic port_clk;
+  logic port_open;
 
   logic skid_valid;
   logic [7:0] skid_tag;
@@ -97,15 +98,18 @@ module rob_ingress
   assign skid_valid_next = beat_keep ? (skid_valid | port_valid) : (skid_valid & port_valid);
   assign port_valid_next = port_hold | rsp_take;
 
-  // rsp_ready is registered, so it assumes a beat arrives whenever it is high
+  // rsp_ready is registered, so it assumes a beat arrives whenever it is high.
+  // port_open is a copy that enables the port register clock near the bus.
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       rsp_ready <= 1'b0;
+      port_open <= 1'b0;
       port_valid <= 1'b0;
       skid_valid <= 1'b0;
       beat_valid <= 1'b0;
     end else begin
       rsp_ready <= ~(beat_valid_next & skid_valid_next & (port_hold | rsp_ready));
+      port_open <= ~(beat_valid_next & skid_valid_next & (port_hold | rsp_ready));
       port_valid <= port_valid_next;
       skid_valid <= skid_valid_next;
       beat_valid <= beat_valid_next;
@@ -115,7 +119,7 @@ module rob_ingress
   // port register
   rob_clock_gate u_port_gate (
     .clk(clk),
-    .enable(rsp_ready),
+    .enable(port_open),
     .test_enable(scan_en),
     .gated_clk(port_clk)
   );

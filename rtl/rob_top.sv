@@ -304,6 +304,7 @@ module rob_top
   rob_tracker u_tracker (
     .clk(clk),
     .rst_n(core_rst_n),
+    .scan_en(scan_en),
     .beat_valid(beat_valid),
     .beat_ready(beat_ready),
     .beat_tag(beat_tag),

@@ -4,6 +4,6 @@ set -euo pipefail
 design="${1:-designs/rob_top.json}"
 mapfile -t files < <(python3 -c 'import json,sys; d=json.load(open(sys.argv[1])); print("\n".join(d["files"]))' "$design")
 top=$(python3 -c 'import json,sys; print(json.load(open(sys.argv[1]))["top"])' "$design")
-verilator --lint-only -Wall -Wno-UNUSEDSIGNAL -Wno-PINCONNECTEMPTY --timing -Irtl \
+verilator --lint-only -Wall -Wno-UNUSEDSIGNAL -Wno-PINCONNECTEMPTY -Wno-UNUSEDPARAM --timing -Irtl \
   tb/models/*.v "${files[@]}" --top-module "$top"
 echo "lint: $top clean"

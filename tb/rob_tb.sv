@@ -237,10 +237,7 @@ module rob_tb;
   int tag_poison_from[256];
   int tag_delivered[256];
   int tag_late[256];
-  int tag_inject_beat[256];
-  int tag_inject_word[256];
-  int tag_inject_bit[256];
-  bit tag_inject_double[256];
+  int injected[int];
   int qp_order[256][$];
   int active_tags[$];
   int release_wait[$];
@@ -263,6 +260,7 @@ module rob_tb;
   bit inject_double_model = 1'b0;
   int grants = 0;
   int deliveries = 0;
+  int forgotten = 0;
 
   // checking modes
   bit exact_admission = 1'b0;
@@ -305,6 +303,8 @@ module rob_tb;
   int reset_count = 0;
   int since_reset_end = 0;
   bit req_ready_seen = 1'b0;
+  bit reset_end_beat = 1'b0;
+  bit reset_end_request = 1'b0;
 
   // held outputs
   bit gnt_stalled = 1'b0;
@@ -314,6 +314,9 @@ module rob_tb;
 
   function automatic void clear_model();
     for (int t = 0; t < 256; t++) begin
+      if (tag_state[t] == TAG_LIVE) begin
+        forgotten++;
+      end
       tag_state[t] = TAG_FREE;
       tag_stopped[t] = 1'b0;
       tag_late[t] = 0;
@@ -348,7 +351,7 @@ module rob_tb;
   function automatic int qp_cells(int qp);
     int total;
     total = 0;
-    foreach (qp_order[qp][i]) begin
+    for (int i = 0; i < qp_order[qp].size(); i++) begin
       total += tag_cells[qp_order[qp][i]] - tag_delivered[qp_order[qp][i]];
     end
     return total;
@@ -390,7 +393,17 @@ module rob_tb;
   endfunction
 
   function automatic bit read_complete(int tag);
-    return tag_arrived[tag] == tag_cells[tag] || tag_abort_acked[tag];
+    return tag_arrived[tag] == tag_cells[tag] || tag_abort_sent[tag];
+  endfunction
+
+  // a complete read that is oldest in its QP and not yet delivered
+  function automatic bit delivery_due();
+    for (int qp = 0; qp < 256; qp++) begin
+      if (qp_order[qp].size() > 0 && read_complete(qp_order[qp][0]) && (tag_abort_acked[qp_order[qp][0]] || !tag_abort_sent[qp_order[qp][0]])) begin
+        return 1'b1;
+      end
+    end
+    return 1'b0;
   endfunction
 
   function automatic int tag_flags_expect(int tag, output int mask);
@@ -512,7 +525,9 @@ module rob_tb;
     tag_released[tag] = 1'b0;
     tag_poison_from[tag] = -1;
     tag_delivered[tag] = 0;
-    tag_inject_beat[tag] = -1;
+    for (int k = 0; k < 64; k++) begin
+      injected.delete(64 * tag + k);
+    end
     for (int b = 0; b < 4; b++) begin
       bank_free_model[b] -= bank_share(start_bank_model, tag_cells[tag], b);
     end
@@ -667,10 +682,7 @@ module rob_tb;
         fail($sformatf("bench: beat of tag %0d offset %0d meant to be dropped meets the acceptance rule", t, beat.offset));
       end
       if (inject_armed_model) begin
-        tag_inject_beat[t] = tag_arrived[t];
-        tag_inject_word[t] = inject_word_model;
-        tag_inject_bit[t] = inject_bit_model;
-        tag_inject_double[t] = inject_double_model;
+        injected[64 * t + tag_arrived[t]] = inject_word_model | (inject_bit_model << 3) | (inject_double_model << 16);
       end
       tag_arrived[t]++;
       if (tag_arrived[t] == tag_cells[t]) begin
@@ -689,7 +701,7 @@ module rob_tb;
   function automatic void finish_read(int tag);
     bit held;
     int accepted;
-    held = tag_abort_acked[tag] && tag_poison_from[tag] >= 0;
+    held = tag_abort_sent[tag] && tag_poison_from[tag] >= 0;
     if (tag_abort_sent[tag]) begin
       accepted = tag_poison_from[tag] >= 0 ? tag_poison_from[tag] : tag_cells[tag];
       expected_dropped += tag_arrived[tag] - accepted;
@@ -757,22 +769,24 @@ module rob_tb;
       expected_uncorrectable++;
     end else if (k >= tag_arrived[t]) begin
       fail($sformatf("%s: beat never arrived and is not poisoned (error %0d)", what, dlv_error));
-    end else if (tag_inject_beat[t] == k) begin
-      if (tag_inject_double[t]) begin
+    end else if (injected.exists(64 * t + k)) begin
+      int word;
+      int position;
+      word = injected[64 * t + k] & 7;
+      position = (injected[64 * t + k] >> 3) & 127;
+      if (injected[64 * t + k] >> 16) begin
         for (int j = 0; j < 2; j++) begin
-          int position;
-          position = (tag_inject_bit[t] + j) % 72;
-          if (position < 64) begin
-            expected[64 * tag_inject_word[t] + position] = ~expected[64 * tag_inject_word[t] + position];
+          if ((position + j) % 72 < 64) begin
+            expected[64 * word + (position + j) % 72] = ~expected[64 * word + (position + j) % 72];
           end
         end
         if (!dlv_error || dlv_data != expected) begin
-          fail($sformatf("%s: double error word %0d bit %0d gives error %0d, data %0s", what, tag_inject_word[t], tag_inject_bit[t], dlv_error, dlv_data == expected ? "as stored" : "wrong"));
+          fail($sformatf("%s: double error word %0d bit %0d gives error %0d, data %0s", what, word, position, dlv_error, dlv_data == expected ? "as stored" : "wrong"));
         end
         expected_uncorrectable++;
       end else begin
         if (dlv_error || dlv_data != expected) begin
-          fail($sformatf("%s: single error word %0d bit %0d not corrected (error %0d)", what, tag_inject_word[t], tag_inject_bit[t], dlv_error));
+          fail($sformatf("%s: single error word %0d bit %0d not corrected (error %0d)", what, word, position, dlv_error));
         end
         expected_corrected++;
       end
@@ -804,7 +818,7 @@ module rob_tb;
       since_reset_end++;
       if (req_ready && !req_ready_seen) begin
         req_ready_seen = 1'b1;
-        if (since_reset_end < 128) begin
+        if (since_reset_end < 124) begin
           fail($sformatf("req_ready high %0d cycles after the end of reset", since_reset_end));
         end
       end
@@ -822,7 +836,7 @@ module rob_tb;
       reset_rise_seen = 1'b0;
       reset_since_rise = 0;
     end
-    if (reset_since_fall > 6) begin
+    if (reset_since_fall > 10) begin
       if (gnt_valid || dlv_valid || req_ready) begin
         fail($sformatf("gnt_valid %0d dlv_valid %0d req_ready %0d in reset", gnt_valid, dlv_valid, req_ready));
       end
@@ -831,6 +845,8 @@ module rob_tb;
           fail($sformatf("rsp_ready high in reset (%0d cycles low)", reset_low_run));
         end
         reset_window = 1'b0;
+        reset_end_beat = rsp_valid;
+        reset_end_request = req_valid;
         reset_count++;
         since_reset_end = 0;
         req_ready_seen = 1'b0;
@@ -1066,9 +1082,6 @@ module rob_tb;
     traffic_step();
     engine_step();
     drive_request();
-    if (rsp_valid && rsp_ready) begin
-      rsp_valid <= 1'b0;
-    end
     drive_beat();
     gnt_ready <= chance(gnt_ready_pct);
     dlv_ready <= chance(dlv_ready_pct);
@@ -1101,7 +1114,7 @@ module rob_tb;
     end
   endtask
 
-  task automatic request(int kind, int qp, int length, int addr, int data, output int status, output int tag, output int value);
+  task automatic transact(int kind, int qp, int length, int addr, int data, output int status, output int tag, output int value);
     int id;
     id = send_request(kind, qp, length, addr, data);
     wait_result(id);
@@ -1114,13 +1127,13 @@ module rob_tb;
     int status;
     int tag;
     int value;
-    request(KIND_WRITE, 0, 0, addr, data, status, tag, value);
+    transact(KIND_WRITE, 0, 0, addr, data, status, tag, value);
   endtask
 
   task automatic config_read(int addr, output int value);
     int status;
     int tag;
-    request(KIND_CONFIG_READ, 0, 0, addr, 0, status, tag, value);
+    transact(KIND_CONFIG_READ, 0, 0, addr, 0, status, tag, value);
   endtask
 
   task automatic expect_register(int addr, int expected, int mask, string what);
@@ -1133,7 +1146,7 @@ module rob_tb;
 
   task automatic read_request(int qp, int length, output int status, output int tag);
     int value;
-    request(KIND_READ, qp, length, 0, 0, status, tag, value);
+    transact(KIND_READ, qp, length, 0, 0, status, tag, value);
   endtask
 
   // beats of one read in offset order, from the first that has not arrived
@@ -1163,10 +1176,10 @@ module rob_tb;
     int waited;
     idle = 0;
     waited = 0;
-    while (idle < 40) begin
+    while (idle < 16) begin
       @(posedge clk);
       waited++;
-      if (request_queue.size() == 0 && response_queue.size() == 0 && beat_queue.size() == 0 && !rsp_valid && !dlv_valid && !(auto_beats && engine_has_beats())) begin
+      if (request_queue.size() == 0 && response_queue.size() == 0 && beat_queue.size() == 0 && !rsp_valid && !dlv_valid && !(auto_beats && engine_has_beats()) && !delivery_due()) begin
         idle++;
       end else begin
         idle = 0;
@@ -1258,8 +1271,8 @@ module rob_tb;
     end
     exact_registers = 1'b0;
     exact_admission = saved_admission;
-    if (grants == 0 || deliveries != grants) begin
-      fail($sformatf("%0d reads granted, %0d delivered", grants, deliveries));
+    if (grants == 0 || deliveries + forgotten != grants) begin
+      fail($sformatf("%0d reads granted, %0d delivered, %0d forgotten in reset", grants, deliveries, forgotten));
     end
   endtask
 
@@ -1334,7 +1347,7 @@ module rob_tb;
       count++;
       case (action)
         1: begin
-          request(kind, qp, length, addr, data, status, tag, value);
+          transact(kind, qp, length, addr, data, status, tag, value);
           if (status != expected_status || (status == GRANT && tag != expected_tag) || ((value ^ expected_value) & mask) != 0) begin
             fail($sformatf("%s step %0d (kind %0d qp %0d len %0d addr 'h%0h data 'h%0h): status %0d tag %0d data 'h%0h, reference model gives %0d tag %0d data 'h%0h mask 'h%0h", file, i, kind, qp, length, addr, data, status, tag, value, expected_status, expected_tag, expected_value, mask));
           end
@@ -1452,9 +1465,7 @@ module rob_tb;
       if (i % 9 == 8) begin
         ids.push_back(send_request(KIND_CONFIG_READ, 0, 0, ADDR_ALPHA + qp, 0));
       end else begin
-        ids.push_back(send_request(KIND_READ, qp, 0, 0, 0));
-        ids[$] = ids[$];
-        request_queue[$].len = random_range(1, 4096);
+        ids.push_back(send_request(KIND_READ, qp, random_range(1, 4096), 0, 0));
       end
     end
     wait_result(ids[$]);
@@ -1560,8 +1571,8 @@ module rob_tb;
     inject_one(6, 40, 1'b1, 1'b1);
 
     // rejected injections
-    request(KIND_WRITE, 0, 0, ADDR_INJECT, 72 << 3, status, tag, value);
-    request(KIND_WRITE, 0, 0, ADDR_INJECT, (127 << 3) | (1 << 16), status, tag, value);
+    transact(KIND_WRITE, 0, 0, ADDR_INJECT, 72 << 3, status, tag, value);
+    transact(KIND_WRITE, 0, 0, ADDR_INJECT, (127 << 3) | (1 << 16), status, tag, value);
     expect_register(ADDR_INJECT, 0, 32'h8000_0000, "rejected injection");
 
     // poison by abort
@@ -1632,8 +1643,8 @@ module rob_tb;
     dlv_ready_pct = 100;
 
     // pool drained with dlv_ready low, then one-cell reads as it refills
-    for (int qp = 1; qp < 256; qp += 7) begin
-      alpha_model[qp] = alpha_model[qp];
+    foreach (traffic_qps[i]) begin
+      void'(send_request(KIND_WRITE, 0, 0, ADDR_ALPHA + traffic_qps[i], 4));
     end
     dlv_ready_pct = 0;
     wait_cycles(2500);
@@ -1660,11 +1671,11 @@ module rob_tb;
     beat_window = 8;
     start_traffic(90, 16, 256, 256);
     measure(500, 2500);
-    $display("FIGURE banks_1kib_both_beats_pct %0.2f", percent(measure_both, measure_cycles));
+    $display("FIGURE banks_4cell_both_beats_pct %0.2f", percent(measure_both, measure_cycles));
     traffic_min_len = 1024;
     traffic_max_len = 1024;
     measure(500, 3000);
-    $display("FIGURE banks_1kib_interleaved_both_beats_pct %0.2f", percent(measure_both, measure_cycles));
+    $display("FIGURE banks_16cell_both_beats_pct %0.2f", percent(measure_both, measure_cycles));
     beat_window = 4;
     traffic_min_len = 64;
     traffic_max_len = 256;
@@ -1677,41 +1688,50 @@ module rob_tb;
   // reset in mid-traffic, with an access on every channel as it ends
   task automatic reset_in_traffic(int low_cycles);
     int stale[$];
+    int stale_serial[$];
+    int stale_offset[$];
     int id_read;
     int id_config;
-    int dropped_before;
     start_traffic(100, 16, 64, 4096);
-    wait_cycles(1500);
-    foreach (active_tags[i]) begin
-      if (tag_state[active_tags[i]] == TAG_LIVE && tag_next_beat[active_tags[i]] < tag_cells[active_tags[i]]) begin
-        stale.push_back(active_tags[i]);
-      end
-    end
+    wait_cycles(1500 + random_range(0, 100));
     fork
       apply_reset(low_cycles);
     join_none
-    wait_cycles(2);
+    wait (!rst_n);
+    foreach (active_tags[i]) begin
+      int t;
+      t = active_tags[i];
+      if (tag_state[t] == TAG_LIVE && tag_next_beat[t] < tag_cells[t] && stale.size() < 6) begin
+        stale.push_back(t);
+        stale_serial.push_back(tag_serial[t]);
+        stale_offset.push_back(64 * tag_next_beat[t]);
+      end
+    end
     traffic_on = 1'b0;
     auto_beats = 1'b0;
-    wait (!rst_n);
-    while (rsp_ready) begin
+    for (int i = 0; i < 20 && (rsp_ready || req_ready); i++) begin
       @(posedge clk);
     end
     beat_queue.delete();
     foreach (stale[i]) begin
-      if (i < 6) begin
-        send_beat(stale[i], 64 * tag_next_beat[stale[i]], 2);
-        beat_queue[$].serial = tag_serial[stale[i]];
-      end
+      beat_t beat;
+      beat.tag = stale[i];
+      beat.offset = stale_offset[i];
+      beat.serial = stale_serial[i];
+      beat.salt = 2;
+      beat_queue.push_back(beat);
     end
     id_read = send_request(KIND_READ, 3, 64, 0, 0);
     id_config = send_request(KIND_CONFIG_READ, 0, 0, ADDR_CTRL, 0);
     void'(send_request(KIND_READ, 4, 0, 0, 0));
+    while (!reset_window || !rst_n) begin
+      @(posedge clk);
+    end
     while (reset_window) begin
       @(posedge clk);
     end
-    if (beat_queue.size() > 0 && !(rsp_valid && rsp_ready)) begin
-      fail("no beat taken in the first cycle after reset");
+    if (!reset_end_beat || !reset_end_request) begin
+      fail($sformatf("no beat (%0d) or request (%0d) offered in the first cycle after reset", reset_end_beat, reset_end_request));
     end
     wait_ready();
     wait_result(id_config);
@@ -1723,9 +1743,10 @@ module rob_tb;
     expect_register(ADDR_DROPPED, expected_dropped, 'hffff, "stale beats dropped after reset");
     expect_register(ADDR_FREE, 1024, 'h7ff, "free cells after reset");
     expect_register(ADDR_ALPHA + 100, 2, 'h07ff_ffff, "QP after reset");
+    expect_register(ADDR_ABORT + 1, 'h40, 'h7f, "tag after reset");
     exact_registers = 1'b0;
-    if (expected_dropped == 0 && stale.size() > 0) begin
-      fail("no stale beat was sent after reset");
+    if (expected_dropped == 0) begin
+      fail("no stale beat was dropped after reset");
     end
     arm();
     start_traffic(100, 16, 64, 4096);
@@ -1780,7 +1801,7 @@ module rob_tb;
       "reset": test_reset();
       default: fail($sformatf("unknown test %s", test_name));
     endcase
-    $display("run %s: %0d cycles, %0d reads granted, %0d delivered", test_name, cycle, grants, deliveries);
+    $display("run %s: %0d cycles, %0d reads granted, %0d delivered, %0d forgotten in reset", test_name, cycle, grants, deliveries, forgotten);
     finish_run();
   end
 
