@@ -1,0 +1,1627 @@
+Chilkoot-ROB specification
+==========================
+
+Chilkoot-ROB is the RDMA read reorder buffer of one 400G SmartNIC port. It
+admits read requests from the transport engine against a shared pool of 1,024
+cells of 64 bytes, writes the response beats of up to 256 outstanding reads
+into four banks protected by a (72,64) SEC-DED code, and delivers the reads of
+each queue pair (QP) to host DMA in issue order. Beats of different reads
+arrive in any order. The block runs in one clock domain at 1.0 GHz in ASAP7
+and is built on two levels, the top ``rob_top`` and the bank partition
+``rob_bank``, which is hardened once and placed four times (``u_bank0`` to
+``u_bank3``).
+
+The ports, the configuration registers, the response codes and the outcome
+wherever two requests meet are given in :doc:`interface`, which is binding.
+This document describes how the block produces that behaviour, and gives the
+floorplan, clocking and power plan that the implementation follows.
+
+Design overview
+---------------
+
+A read request names a QP and a byte length of 1 to 4096 and needs
+n = ceil(len / 64) cells. Admission grants it a tag only when the QP's share
+of the cell pool stays within alpha times the free cells, where alpha is set
+per QP as a power of two from 1/4 to 4. Cell k of a read lies in bank
+(s + k) mod 4, where s is the read's start bank. Consecutive cells of a read
+thus fall in consecutive banks, which is the sequential interleaving of a
+multibanked cache (Hennessy and Patterson, Memory Hierarchy Design, The Ten
+Advanced Optimizations, item 4, and Cache Optimization: Hardware Techniques,
+section 3B). Each tag works as a miss status holding register of a
+nonblocking cache (item 5 and section 4 of the same documents), so the beats
+of different reads may return in any order while the beats of one read
+arrive in offset order.
+
+The response path encodes each beat into a 576-bit codeword and writes it
+into a cell taken from the free-index queue of its bank. The cells of a read
+are linked in a chain. When the last beat of a read has been written, the
+read is done. A read that is both done and the oldest linked read of its QP is
+ready, and the delivery engine picks one ready read at a time, walks its
+chain, reads one cell per cycle and frees it. The read data passes a
+crossbar, a SEC-DED check and an egress buffer before it leaves on ``dlv_``.
+
+The data path moves one beat in and one beat out per cycle. A 64-byte read
+response takes about 150 bytes on a 400 Gb/s link, so the link brings about
+0.33 reads per cycle at 1.0 GHz. The per-read control path is therefore built
+for one read admitted and one read unlinked every two cycles, which leaves the
+data path as the only limit for reads of two cells or more.
+
+.. list-table:: Main parameters
+   :header-rows: 1
+   :widths: 40 20 40
+
+   * - Parameter
+     - Value
+     - Where set
+   * - Cells, cells per bank, banks
+     - 1,024, 256, 4
+     - ``rob_pkg``
+   * - Tags, QPs
+     - 256, 256
+     - ``rob_pkg``
+   * - Codeword per cell
+     - 576 bits (512 data, 64 check)
+     - ``rob_pkg``
+   * - Write staging depth ``STAGE_DEPTH``
+     - 3, or 2 in the reduced build
+     - ``ROB_STAGE_DEPTH`` define
+   * - Egress buffer depth ``EGRESS_DEPTH``
+     - 10 entries
+     - ``rob_pkg``
+   * - Free-index queue depth ``FLQ_DEPTH``
+     - 8 entries
+     - ``rob_pkg``
+   * - Read latency, issue to ``dlv_valid``
+     - 6 cycles, limit 9
+     - fixed by the pipeline
+
+Units and pipeline
+------------------
+
+``rob_top`` contains the control units, the response and delivery data
+paths, two of the five register files of the top and the four bank instances.
+The other three register files belong to the units that own them.
+
+.. list-table:: Units of ``rob_top``
+   :header-rows: 1
+   :widths: 24 14 62
+
+   * - Module
+     - Instance
+     - Function
+   * - ``rob_reset_sync``
+     - ``u_reset_sync``
+     - Two-stage synchronizer and 8-cycle stretch of ``rst_n``
+   * - ``rob_config``
+     - ``u_config``
+     - Request decode, configuration registers, counters, abort, release
+       and injection commands
+   * - ``rob_admit``
+     - ``u_admit``
+     - QP pipeline, threshold compare, free counts, start bank, grant
+       channel, owns ``u_qp_ram`` and ``u_tag_link_ram``
+   * - ``rob_ingress``
+     - ``u_ingress``
+     - Response channel, skid buffer, eight SEC-DED encoders, error
+       injection
+   * - ``rob_tracker``
+     - ``u_tracker``
+     - Beat checks, cell allocation, chain links, bank write issue, abort
+       fill, owns ``u_arrival_ram``
+   * - ``rob_order``
+     - ``u_order``
+     - Per-tag flags, tag pool, ready set and pick
+   * - ``rob_deliver``
+     - ``u_deliver``
+     - Unlink, held counts, record read, chain walk, bank read issue
+   * - ``rob_egress``
+     - ``u_egress``
+     - Return alignment, read crossbar, SEC-DED check and correct, egress
+       buffer, delivery channel
+   * - ``rob_fl_queue``
+     - ``g_bank[b].u_fl_queue``
+     - Prefetched free indices of bank b
+   * - ``rob_bank_shadow``
+     - ``g_bank[b].u_shadow``
+     - Copy of the staging occupancy of bank b
+   * - ``rob_rf_128x64``
+     - ``u_tag_rec_ram``, ``u_cell_link_ram``
+     - Tag records and cell chain links
+   * - ``rob_bank``
+     - ``u_bank0`` to ``u_bank3``
+     - Bank partition
+
+.. list-table:: Units of ``rob_bank``
+   :header-rows: 1
+   :widths: 24 14 62
+
+   * - Module
+     - Instance
+     - Function
+   * - ``rob_bank``
+     - (partition)
+     - Port registers, write staging, read forwarding, output register
+   * - ``rob_cell_store``
+     - ``u_cell_store``
+     - Four payload SRAMs and one check-bit SRAM at one address
+   * - ``rob_free_list``
+     - ``u_free_list``
+     - Fresh-cell counter, free-index FIFO in ``u_free_ram``, credits
+
+Memories, clock gates and synchronizers are used only through the wrappers
+``rob_sram_256x128``, ``rob_sram_256x64``, ``rob_rf_128x64``,
+``rob_rf_64x64``, ``rob_clock_gate`` and ``rob_reset_sync``.
+
+The flow of one read through the units is as follows.
+
+#. ``rob_config`` decodes the request and hands ``rob_admit`` one operation
+   per request, in request order.
+#. ``rob_admit`` reads the QP word, decides the grant two cycles later,
+   writes the QP word, the tag record and the tag link, and queues the
+   response for ``gnt_``. ``rob_order`` opens the tag.
+#. ``rob_ingress`` registers each beat, encodes it and passes it to
+   ``rob_tracker``, which checks it against the tag's flags and arrival
+   record, writes it to a bank and links the next cell.
+#. The last cell marks the tag done in ``rob_order``. When the tag is also
+   head of its QP it becomes ready.
+#. ``rob_deliver`` picks the ready tag, reads its tag record, sends the
+   unlink to ``rob_admit`` and walks the chain, issuing one bank read per
+   cycle.
+#. ``rob_egress`` aligns the returned codewords, corrects them and sends the
+   beats on ``dlv_``. The transfer of the last beat retires the tag.
+
+Each unit takes its reset from a register that the reset synchronizer
+drives (``core_rst_n`` for the top units, ``bank_rst_n[b]`` for bank b), so
+that the reset net is pipelined like any other signal.
+
+Memories
+--------
+
+The block holds 29 macros: six in each bank and five in the top. Every
+two-port register file sees at most one read and one write per cycle. Read
+data of a register file is valid in the cycle after the read enable and holds
+until the next read. A read and a write of one address in the same cycle
+return the old data. The single-port SRAMs of the banks return read data in
+the cycle after a read and hold it otherwise.
+
+.. list-table:: Memory instances
+   :header-rows: 1
+   :widths: 20 20 12 48
+
+   * - Instance
+     - Macro
+     - Words
+     - Contents
+   * - ``u_admit.u_qp_ram``
+     - fakeregfile_128x64
+     - 128
+     - QP word, two QPs a word
+   * - ``u_tag_rec_ram``
+     - fakeregfile_128x64
+     - 128
+     - Tag record, two tags a word
+   * - ``u_admit.u_tag_link_ram``
+     - fakeregfile_128x64
+     - 32 used
+     - Next tag of the QP's list, eight tags a word
+   * - ``u_cell_link_ram``
+     - fakeregfile_128x64
+     - 128
+     - Next cell of the chain, eight cells a word
+   * - ``u_tracker.u_arrival_ram``
+     - fakeregfile_128x64
+     - 128
+     - Arrival record, two tags a word
+   * - bank ``u_payload0`` to ``u_payload3``
+     - fakeram_256x128
+     - 256
+     - Codeword bits 128p + 127 to 128p of payload macro p
+   * - bank ``u_check``
+     - fakeram_256x64
+     - 256
+     - Codeword bits 575 to 512
+   * - bank ``u_free_ram``
+     - fakeregfile_64x64
+     - 64
+     - Free cell indices, eight a word
+
+The shipped fakeregfile models do not have the ports of the LEF, so the
+project keeps its own behavioural models of the register files with the
+ports of the LEF and the read behaviour given above.
+
+Field layouts
+~~~~~~~~~~~~~
+
+A word that holds two entries keeps entry e in bits 32e + 31 to 32e, where e
+is bit 0 of the QP or tag, and the word address is the QP or tag shifted right
+by one. A word that holds eight entries keeps entry e in byte e, where e is
+bits 2 to 0 of the tag or cell, and is written with a byte mask. A cell is
+named by ten bits, ``{bank, index}``.
+
+.. list-table:: QP word (``u_qp_ram``, one 32-bit half)
+   :header-rows: 1
+   :widths: 16 20 64
+
+   * - Bits
+     - Field
+     - Meaning
+   * - 10:0
+     - occ
+     - Cells of the QP's granted reads that delivery has not picked
+   * - 13:11
+     - code
+     - Alpha code c, alpha = 2^c / 4, 2 after reset
+   * - 21:14
+     - head
+     - Oldest linked tag, valid when busy
+   * - 29:22
+     - tail
+     - Youngest linked tag, valid when busy
+   * - 30
+     - busy
+     - The QP has at least one linked read
+   * - 31
+     - (unused)
+     - Written 0
+
+.. list-table:: Tag record (``u_tag_rec_ram``, one 32-bit half)
+   :header-rows: 1
+   :widths: 16 20 64
+
+   * - Bits
+     - Field
+     - Meaning
+   * - 7:0
+     - qp
+     - QP of the read
+   * - 20:8
+     - len
+     - Byte length, 1 to 4096
+   * - 30:21
+     - head cell
+     - ``{bank, index}`` of cell 0
+   * - 31
+     - (unused)
+     - Written 0
+
+The tag link byte of tag t holds the tag granted after t on the same QP. It
+is meaningful only while t is linked and not the tail, so a reused tag keeps
+a stale link that nothing reads. The cell link byte of cell ``{b, i}`` holds
+the index of the next cell of the chain, which lies in bank (b + 1) mod 4.
+
+.. list-table:: Arrival record (``u_arrival_ram``, one 32-bit half)
+   :header-rows: 1
+   :widths: 16 20 64
+
+   * - Bits
+     - Field
+     - Meaning
+   * - 6:0
+     - arrived
+     - Cells written so far by beats, or n after an abort fill
+   * - 16:7
+     - current
+     - ``{bank, index}`` of the cell that the next beat is written to
+   * - 23:17
+     - cells
+     - n, the number of cells of the read
+   * - 31:24
+     - (unused)
+     - Written 0
+
+Accesses per cycle
+~~~~~~~~~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 39 39
+
+   * - Memory
+     - Read
+     - Write
+   * - ``u_qp_ram``
+     - QP pipeline stage 0 of every operation but PASS
+     - QP pipeline stage 2 of an unlink, an ALPHA_WRITE or a grant, or one
+       word a cycle during initialization
+   * - ``u_tag_link_ram``
+     - QP pipeline stage 0 of an unlink, address the unlinked tag
+     - QP pipeline stage 2 of a grant to a busy QP, address the old tail
+   * - ``u_tag_rec_ram``
+     - Tracker, for a waiting beat of an open tag that has not started and
+       for an abort, else delivery ahead of need (the tracker wins)
+     - Admission at a grant
+   * - ``u_cell_link_ram``
+     - Delivery, in the issue of every cell but the last of a read
+     - Tracker, one link per accepted beat or fill cell that is not the last
+   * - ``u_arrival_ram``
+     - Tracker, for the waiting beat or abort, one a cycle
+     - Tracker, at each accepted beat and at the last cell of an abort
+       fill
+   * - bank SRAMs
+     - One cell in a cycle with a read
+     - One cell in a cycle without a read (a direct write or a drain)
+   * - ``u_free_ram``
+     - Free list, to refill its output register
+     - Free list, one index per bank read, in one byte lane
+
+Requests and configuration
+--------------------------
+
+``rob_config`` registers ``req_`` in a port register with one skid entry
+behind it. ``req_ready`` is a register. It is low until ``init_done`` and
+while both entries are full, or about to be. The request at the head is
+decoded and handed to ``rob_admit`` as one operation.
+
+.. list-table:: Operations to the QP pipeline
+   :header-rows: 1
+   :widths: 18 82
+
+   * - Operation
+     - Made from
+   * - READ
+     - A read with ``len`` of 1 to 4096
+   * - ALPHA_WRITE
+     - A configuration write of QP_ALPHA with a code of 0 to 4
+   * - ALPHA_READ
+     - A configuration read of QP_ALPHA
+   * - PASS
+     - Every other request, carrying its status (ACK or REJECT) and its
+       read-back data
+
+The reasons for REJECT are those of :doc:`interface`: a read with ``len``
+of 0 or above 4096, kind 3, an unmapped address, a write to FREE_CELLS or
+BANK_FREE, an alpha code of 5 to 7 and an injection bit above 71. A rejected
+request changes nothing.
+
+A configuration request that acts on another unit does so before its
+operation is handed over, so its effect comes before its response.
+
+* TAG_ABORT write: ``abort_valid`` is held until the tracker answers with
+  ``abort_ready``, which it does once the tag is closed (or found not
+  open). A beat transferred on ``rsp_`` after the ACK is therefore dropped.
+* TAG_RELEASE write: one pulse of ``release_valid`` to ``rob_order``.
+* INJECT write: one pulse of ``inject_valid`` to ``rob_ingress``.
+* A configuration read of any register but QP_ALPHA waits one cycle, so that
+  the registered tag status of the addressed tag is valid, and then takes
+  its snapshot into the PASS operation.
+
+The counters DROPPED, CORRECTED and UNCORRECTABLE are 16 bits and saturate.
+A write that clears a counter wins over a count in the same cycle, and that
+count is lost. OVERFLOW keeps a copy of the four sticky ``wr_overflow``
+outputs. A bit of the copy is set on the rising edge of its bank's flag and
+cleared by a write of 1. Since the bank flag stays set until the bank is
+reset, a cleared bit does not set again before the next reset.
+``CTRL.armed`` is written directly.
+
+Admission
+---------
+
+Admission decides every read in one cycle of the QP pipeline (stage 2, see
+`QP pipeline`_). The request ``len`` gives n = ceil(len / 64). The QP word
+gives the occupancy ``occ`` and the alpha code ``c``. ``F`` is the free cell
+count (11 bits, 1024 after reset) and ``F_b`` the free count of bank b
+(9 bits, 256 after reset). ``s`` is the start bank, a 2-bit register that is
+0 after reset. The read is granted when all of the following hold.
+
+#. ``len`` is 1 to 4096 and ``CTRL.armed`` is 1.
+#. The tag pool holds a free tag.
+#. ``4 * (occ + held + n) <= F << c``.
+#. ``n_b <= F_b`` for every bank b, where
+   ``n_b = floor(n / 4) + (((b - s) mod 4) < (n mod 4) ? 1 : 0)`` is the
+   number of the read's cells in bank b.
+#. ``q_s - t_s >= 1``, where ``q_s`` is the number of indices in the start
+   bank's free-index queue and ``t_s`` is 1 when the tracker takes an index
+   from that queue in the same cycle.
+
+When a condition fails, the read gets the first status of the order of
+checks in :doc:`interface` that applies (REJECT, DEFER_DISARMED, DEFER_TAG,
+DEFER_THRESHOLD, DEFER_BANK, DEFER_QUEUE). A deferred read changes no state.
+
+The threshold of condition 3 is exact for every alpha. Multiplying both sides
+by 4 keeps alpha = 2^c / 4 in integers. Because the left side is a multiple
+of 4, the condition is the same as ``occ + held + n <= floor((F << c) / 4)``,
+which is the form the logic uses. Condition 4 is needed because one
+bank can run out while ``F`` is still large, and a beat would then wait for a
+cell that only a later beat of the same bank can free. Condition 5 is needed
+because ``F_b`` counts a freed cell from the cycle after its bank read is
+issued, four cycles or more before its index reaches the top's queue (see
+`Free list and free-index queues`_), and because the tracker and a grant can
+take an index from one queue in the same cycle.
+
+Held count
+~~~~~~~~~~
+
+The occupancy in the QP word falls by n at the unlink, which happens when
+delivery picks the read and long before its cells are freed. ``held`` counts
+the cells of the QP's picked reads that delivery has not yet read out, so that
+a QP cannot hold more than its threshold while a large read drains. Delivery
+keeps two held slots, one for the read being walked and one for the read
+picked ahead of it. Each slot holds a QP and the number of cells of that read
+not yet issued to a bank.
+
+::
+
+  held = sum over i in {0, 1} of held_cells[i] where held_valid[i] and held_qp[i] == qp
+
+A slot's count becomes valid in the cycle after its read's unlink has written
+the QP word, which is the first cycle in which a following operation sees the
+lowered occupancy, so no cell is missed or counted twice at the unlink. The
+walk of a read may start before its unlink has passed the pipeline. The
+cells freed in that time are already back in ``F`` while ``occ`` still counts
+them, which can only defer.
+
+Free counts and the one-cycle loop
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+``F``, ``F_b``, ``s`` and the grant form a loop of one cycle, so back-to-back
+grants see each other's reservations. In every cycle::
+
+  F   <= F   - (grant ? n   : 0) + (freed ? 1 : 0)
+  F_b <= F_b - (grant ? n_b : 0) + (freed and freed bank == b ? 1 : 0)
+  s   <= grant ? (s + n) mod 4 : s
+
+where ``freed`` is set when delivery issues a bank read in that cycle
+(``free_valid``, with its bank in ``free_bank``). A grant is therefore
+decided on the counts at the start of its cycle, and a grant and a freed cell
+in one cycle are both counted.
+
+The QP word arrives from ``u_qp_ram`` and the forwarding logic late in the
+cycle, so everything else is formed ahead of it. For each of the five codes
+the unit forms the 15-bit signed limit ``floor((F << c) / 4) - (held + n)``
+from registers (``F >> 2``, ``F >> 1``, ``F``, ``F << 1``, ``F << 2``), and
+the late path is one compare of ``occ`` against each limit, followed by a
+select on the code. A negative limit defers. The bank shares ``n_b`` and the
+queue condition depend only on registers and are ready early.
+
+Grant
+~~~~~
+
+A grant does all of the following in stage 2.
+
+* It takes the lowest free tag from the tag pool. The pool output is
+  registered and shows a grant only one cycle later, so the QP pipeline
+  holds a read that reaches stage 2 in the cycle after a grant for one
+  cycle. Two grants are therefore at least two cycles apart.
+* It writes the QP word with ``occ + n``, tail set to the tag and busy set.
+  When the QP was idle (busy 0), head is also set to the tag and the tag is
+  head at once (``grant_head``).
+* When the QP was busy, it writes the tag link of the old tail with the new
+  tag.
+* It writes the tag record (QP, ``len``, head cell).
+* It takes the head cell from the start bank's queue. The cell's bank is s,
+  and its index is the queue's head, or the entry after the head when the
+  tracker takes the head in the same cycle.
+* It updates ``F``, ``F_b`` and ``s`` as above and queues GRANT with the tag
+  for ``gnt_``.
+
+A configuration write of QP_ALPHA takes effect for the reads requested after
+it. A granted read is never revoked, so a QP may stay above a lowered
+threshold until it drains.
+
+QP pipeline
+-----------
+
+The QP pipeline in ``rob_admit`` serializes every operation on the QP table.
+After reset it first writes the 128 words of ``u_qp_ram`` in 128 cycles
+(code 2, occupancy 0, busy 0 for both QPs of a word). ``init_done`` rises
+after the last word, and ``req_ready`` stays low until then. From then on it
+takes one operation per cycle: an unlink from delivery when one waits, and
+otherwise a request operation from ``rob_config`` (READ, ALPHA_WRITE,
+ALPHA_READ or PASS). A request operation is taken only when the response
+queue has room for its response (see `Grant channel`_).
+
+.. list-table:: Pipeline stages
+   :header-rows: 1
+   :widths: 12 88
+
+   * - Stage
+     - Action
+   * - 0
+     - Take the operation. Read the QP word (every kind but PASS), and for an
+       unlink the tag link word of the unlinked tag.
+   * - 1
+     - Read data arrives. The QP word and the tag link are replaced by the
+       result of the operation two ahead when it wrote the same QP or link.
+   * - 2
+     - The QP word and tag link are replaced by the result of the operation
+       one ahead when it wrote the same QP or link. Decide the grant or the
+       unlink. Write the QP word, the tag link and the tag record, send the
+       order events and push the response.
+
+An operation reads the QP word in stage 0 and writes it in stage 2. The two
+operations that follow it read before that write lands, so both the QP word
+and the tag link are forwarded from the two operations ahead, the nearer one
+taking precedence. The forwarded QP word is the whole 32-bit word written,
+and the forwarded link is the byte written at the old tail. This is how an
+unlink sees an append made to its QP in either of the two cycles before it.
+
+A read that reaches stage 2 in the cycle after a grant waits there for one
+cycle and holds the whole pipeline, because the tag pool shows that grant
+only one cycle later. Nothing else stalls the pipeline.
+
+An unlink of tag t on its QP does the following in stage 2.
+
+* When the forwarded tail equals t, the QP becomes idle (busy 0). The idle
+  decision is made from the tail and never from a stored link or valid bit,
+  because a reused tag keeps the link of its previous read.
+* Otherwise the forwarded link of t becomes head, and ``rob_order`` gets a
+  head event for it.
+* t loses head in ``rob_order`` in either case.
+* ``occ`` falls by the read's n, and ``unlink_done`` pulses in the cycle of
+  the write.
+
+ALPHA_WRITE writes the code and returns ACK. ALPHA_READ returns ACK with the
+code, busy and occupancy of the forwarded word, so it includes every grant
+requested before it. PASS carries the status and data that ``rob_config``
+formed and only keeps the responses in request order. The QP of an
+ALPHA_WRITE or ALPHA_READ is the one in the register address, while
+``gnt_qp`` returns the request's ``req_qp``.
+
+The pipeline is model-checked cycle by cycle, with all five top memories
+and the per-tag flags (see `Protocol models`_).
+
+Grant channel
+~~~~~~~~~~~~~
+
+Responses leave through a queue of four entries whose first entry is the
+``gnt_`` output register. Every request operation reserves an entry when it
+enters stage 0 and releases it when its response is transferred on ``gnt_``.
+A request operation is taken only while fewer than four are reserved, so
+``gnt_ready`` low never loses a response, and with ``gnt_ready`` high the
+pipeline still takes one request per cycle. Unlinks produce no response and
+need no entry.
+
+Response path and tracker
+-------------------------
+
+Ingress
+~~~~~~~
+
+``rob_ingress`` registers ``rsp_`` in its port register, keeps a skid entry
+and a beat register, and encodes the older of the waiting beats with eight
+(72,64) encoders on its way into the beat register. ``rsp_ready`` is a
+register. It is low only when the beat register, the skid entry and the port
+register would all be full, so a beat flows every cycle while the tracker
+takes one. The three registers are clock gated on their loads.
+
+A write to INJECT arms the injection. The armed flip is captured with the next
+beat transferred on ``rsp_`` and applied to that beat's codeword as it is
+encoded. The injection then disarms, so exactly one beat takes it even when
+the tracker later drops the beat.
+
+Tracker
+~~~~~~~
+
+The tracker takes one beat or abort per cycle through three stages.
+
+.. list-table:: Tracker stages
+   :header-rows: 1
+   :widths: 14 86
+
+   * - Stage
+     - Action
+   * - Lookup
+     - The beat waits in the ingress beat register. The arrival record of its
+       tag is read, and the tag record too when the tag is open and not
+       started.
+   * - Record
+     - The record data arrives and is kept while the beat waits.
+   * - Decision
+     - The record is chosen, the beat is checked, the next cell is taken,
+       and the write, the chain link, the record update and the flag events
+       are issued.
+
+The tag flags come from the registered ``tag_open`` and ``tag_started``
+vectors of ``rob_order``. Those lag the tracker's own events by up to two
+cycles, so the decision stage also applies its own recent started, done and
+abort events to them. The record for a beat is chosen as follows.
+
+* A tag that has not started gets a fresh record: arrived 0, current the
+  head cell of the tag record, cells n from its ``len``.
+* A started tag takes the newer of the last two arrival records written,
+  when one of them is of the same tag, and otherwise the record read from
+  ``u_arrival_ram``. Those two writes may have landed after the read.
+
+A beat is accepted when its tag is open, its offset equals 64 * arrived and
+arrived is below the number of cells. The last condition is the same as an
+offset below ``len``. A beat of a tag that has not started is accepted only
+when its tag record was read at lookup, which requires the tag to have been
+open then. Since a fresh record has arrived 0, the first beat must have
+offset 0.
+
+A beat that fails the checks is dropped and counted in DROPPED, and changes
+nothing else. An accepted beat is written into the current cell. When it is
+not the last cell, the tracker takes the head of the queue of bank
+(current bank + 1) mod 4, writes the chain link from the current cell to that
+index one cycle later, and makes it the current cell. The arrival record is
+written back with arrived + 1. The first accepted beat marks the tag started,
+and the last one marks it done and closed once its write has been issued.
+
+The tracker holds the beat in the decision stage, and with it
+``beat_ready``, while its write would meet a read of the same bank with that
+bank's staging full (see `Staging shadow`_), or while the next bank's
+free-index queue is empty and the beat is not the last of its read. A waiting
+abort also holds new beats, and an abort fill holds them until it ends.
+
+Bank write issue
+~~~~~~~~~~~~~~~~
+
+The decision stage loads the tracker's write issue register, which drives
+``wr_valid``, ``wr_index`` and ``wr_data`` of the banks in the next cycle.
+The data bus is shared by the four banks and one bank is written per cycle.
+A write loaded in cycle w - 1 is at the bank port in cycle w and in the bank
+port register in cycle w + 1. The shadows see the write in the cycle it is
+loaded (``wr_issue``), which is the same cycle in which delivery loads its
+read issue register.
+
+Order flags
+-----------
+
+``rob_order`` keeps seven flags per tag in flip-flops (open, started, done,
+head, picked, held, free) and an internal delivered flag. Reset leaves every
+tag with free set and all other flags clear.
+
+.. list-table:: Flag updates
+   :header-rows: 1
+   :widths: 26 74
+
+   * - Event (from)
+     - Effect on the tag
+   * - Grant (admission)
+     - open 1, head when ``grant_head`` or a head event for the tag in the
+       same cycle, all others 0
+   * - Head (unlink)
+     - head 1 for the successor tag
+   * - Unhead (unlink)
+     - head 0 for the unlinked tag
+   * - First beat accepted (tracker)
+     - started 1
+   * - Last cell written (tracker)
+     - done 1, open 0
+   * - Abort of an open tag (tracker)
+     - open 0, held 1. done follows when the fill ends
+   * - Pick (delivery)
+     - picked 1, in the cycle of the pick
+   * - Retire (egress, last beat transferred on ``dlv_``)
+     - When held and not released in the same cycle, delivered 1.
+       Otherwise free 1 and all other flags 0
+   * - Release (configuration)
+     - When held, held 0, and when also delivered, free 1 and all other
+       flags 0. No effect on a tag that is not held
+
+A grant overrides any other event of the same tag in that cycle. None is
+expected, because the tag was free.
+
+A tag is ready when it is head and done and not picked. The ready set is a
+256-bit vector. ``rob_order`` offers one ready tag to delivery from a
+register and, while it is offered, searches the ready set for the next
+offer, starting after the offered tag and wrapping around, with the offered
+tag masked out. Picked is set in the cycle in which delivery takes the offer,
+so a read is never picked twice while its unlink passes the pipeline. The
+order between QPs is free. Within a QP, reads are delivered in grant order
+because only the head can be ready, and within a read in offset order.
+
+The tag pool is the set of free tags. Its output is the lowest free tag and a
+valid bit, both registered, so it shows a change of the free flags one cycle
+later. After reset it offers tag 0.
+
+The tag status read through TAG_ABORT and TAG_RELEASE is the seven flags of
+the tag named by the register address, registered one cycle after the
+address is presented. ``rob_config`` waits that cycle before it takes the
+snapshot.
+
+Delivery
+--------
+
+``rob_deliver`` has two read slots, used in pick order. A read is picked into
+a free slot, its unlink is sent, and its cells are walked. The walk finishes
+one read before it starts the next, which keeps issue order within a QP,
+while the second slot prepares the next read.
+
+#. A pick is taken when the next slot in pick order is free. The tag record
+   is read in the pick cycle. When the tracker uses the shared read port in
+   that cycle, the slot reads again from its own tag in the following cycles,
+   and no new pick is taken until that read has gone through, so records
+   arrive in pick order.
+#. The record gives the QP, ``len`` and the head cell. The slot then holds
+   n and the byte count of the last beat (``len`` mod 64, or 64).
+#. The unlink (tag, QP, n) goes to the QP pipeline as soon as the record is
+   in, in pick order. It makes a done successor ready while this read is
+   still delivered.
+#. The walk issues cell 0 at the head cell and then one cell per cycle. In
+   the cycle of each issue it reads the cell link of that cell, which gives
+   the index of the next cell, in bank (b + 1) mod 4. The issue decision
+   uses registers only, so ``read_bank`` is early enough for the tracker's
+   write hold.
+#. The issue register drives ``rd_valid`` and ``rd_index`` of one bank in
+   cycle 0, together with the beat's tag, QP, offset, last flag and byte
+   count to ``rob_egress``. ``free_valid`` and ``free_bank`` are the issue
+   register's, so admission counts the freed cell from cycle 1.
+#. A slot is freed once its last cell has been issued and its unlink has
+   written the QP word.
+
+Delivery holds one credit for each egress buffer entry. It starts with
+``EGRESS_DEPTH`` credits, spends one per issued cell, and gets one back in
+the cycle after a beat is transferred on ``dlv_``. It issues only with a
+credit, so ``dlv_ready`` low loses no data and needs no stall signal across
+the die. With ``dlv_ready`` high a credit comes back nine cycles after it was
+spent, so ten credits sustain one beat per cycle (see `Read latency`_).
+
+The two held slots of `Held count`_ are the two read slots. The count of a
+slot is loaded with n when its record arrives, falls by one with each issued
+cell in the cycle in which admission counts that cell as free, and is valid
+from the cycle after the read's ``unlink_done``.
+
+A single QP that streams one-cell reads gets about one read every four
+cycles, because each read of the QP becomes ready only after its
+predecessor's unlink has passed the pipeline. Reads of two cells or more, or
+several QPs, keep the data path full.
+
+Egress
+~~~~~~
+
+``rob_egress`` delays the beat information of each issue by three cycles to
+meet the bank read data, selects the bank in its crossbar register
+(cycle 4), checks and corrects the eight words and registers the beat with
+its error and corrected flags (cycle 5), and loads it into the egress buffer
+(cycle 6). The buffer is the ``dlv_`` output register followed by a FIFO of
+``EGRESS_DEPTH`` - 1 = 9 entries. A beat goes straight into the output
+register when the FIFO is empty and the register is free or being
+transferred, so an idle channel adds no cycle. The FIFO entries and the
+output register are clock gated on their loads.
+
+In the cycle after a beat is transferred on ``dlv_``, ``rob_egress`` returns
+an egress credit, pulses CORRECTED or UNCORRECTABLE as the beat requires, and
+retires the tag when the beat was the last of its read. Assertions check the
+9-cycle latency, that the bank read data arrives exactly when the delayed
+beat information expects it, and that the buffer never overflows.
+
+Abort and release
+-----------------
+
+A configuration write to TAG_ABORT reaches the tracker as an abort request.
+The tracker stops taking beats, lets the abort enter its record stage as soon
+as that stage is empty, and reads the tag record and the arrival record for
+it as for a first beat. In the decision stage the abort finds the tag's
+record by the same rules as a beat.
+
+* When the tag is open and has cells missing, the tag is closed and marked
+  held in the same cycle, and the tracker then writes the poison codeword
+  into every missing cell, one per cycle, starting at the current cell. It
+  takes the cells and writes the chain links like beats, and waits on full
+  staging and empty queues like beats. When no beat has arrived, the fill
+  starts at the head cell of the tag record. After the last cell the arrival
+  record is written with arrived = n, and the tag is done.
+* Otherwise (the tag is free, done or delivered) the abort does nothing.
+
+``abort_ready`` pulses in the cycle after the abort reaches the decision
+stage, when the tag is already closed, and ``rob_config`` then queues the
+ACK. Every beat transferred on ``rsp_`` after the ACK is therefore dropped,
+and a beat accepted before the abort is delivered with its data. The read is
+delivered like any other, with ``dlv_error`` set on every poisoned beat.
+
+A held tag returns to the pool only after both its last beat has been
+transferred on ``dlv_`` and a TAG_RELEASE write has cleared held, in either
+order or in the same cycle. The transport engine sends the release once it
+forwards no more beats of the aborted read, so a late beat can never be taken
+as data of the tag's next read. A release of a tag that is not held has no
+effect, so a release before the abort leaves the tag held.
+
+Bank partition
+--------------
+
+A bank stores 256 cells of 576 bits. Its ports are given in :doc:`interface`.
+Every input is taken into the port register, and every output comes from a
+flip-flop. A read presented in cycle t returns its codeword on ``rd_data``
+in cycle t + 3.
+
+Cell store
+~~~~~~~~~~
+
+``rob_cell_store`` holds the four payload macros and the check-bit macro at
+one shared address. Payload macro p holds codeword bits 128p + 127 to 128p and
+the check-bit macro holds bits 575 to 512. A read or a write always enables
+all five macros together.
+
+Write staging
+~~~~~~~~~~~~~
+
+The SRAMs have one port, and a read always has them first. In each cycle the
+port register decides by the rule of :doc:`interface`.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 28 72
+
+   * - In the port register
+     - Action
+   * - Read and write
+     - Read from the SRAMs. The write goes into a free staging entry, or is
+       lost and ``wr_overflow`` set when all ``STAGE_DEPTH`` entries are in
+       use.
+   * - Read only
+     - Read from the SRAMs.
+   * - Write only
+     - Write to the SRAMs.
+   * - Neither
+     - One staging entry drains. A live entry writes the SRAMs, a dead one
+       only frees its slot.
+
+Each staging entry holds an occupied bit, a live bit, an index and a
+codeword, and its index and codeword are clock gated on its load. A write
+goes into the lowest free entry, and the lowest occupied entry drains. A
+read whose index matches a live entry returns that entry's codeword in place
+of the SRAM data and marks the entry dead. A dead entry never writes the
+SRAMs and never forwards, and it keeps its slot until it drains. Removing it
+at the read instead would make the top's copy of the occupancy wrong. Since
+a cell is written once between two reads, no two live entries hold one index
+and entries may drain in any order. Two assertions in ``rob_bank`` check
+that a read and a write never meet on one index in one cycle and that a read
+never hits two entries.
+
+The read is applied to the SRAMs from the port register (cycle 1). In cycle 2
+the output register is loaded with the staged codeword when the read hit an
+entry in cycle 1, and with the SRAM read data otherwise. The entry that was
+hit still holds its codeword in cycle 2, because a slot cannot drain and be
+loaded again before the end of that cycle. The output register is clock
+gated, and the enable of its gate comes from a flip-flop of its own that has
+no reset, so that no reset path reaches the latch of the gate.
+
+Staging shadow
+~~~~~~~~~~~~~~
+
+The top issues every read and write that a bank sees, at a fixed latency, so
+``rob_bank_shadow`` keeps an exact copy of each bank's staging occupancy
+without a credit across the boundary. It applies the rule above to the read
+and write that are being loaded into the issue registers in each cycle: a
+read together with a write adds one, a cycle with neither removes one, and
+any other cycle leaves the count. Its ``full`` output is registered and
+shows whether the occupancy after that cycle's issue equals
+``STAGE_DEPTH``. The shadow runs two cycles ahead of the bank's own count,
+which changes when the same read and write reach the bank port register. The tracker holds a write to bank b
+when ``full`` of bank b is set and delivery loads a read of bank b in the
+same cycle. A bank can therefore take a write in every cycle, and a write
+waits only in a cycle in which it meets a read with the bank's staging full.
+``wr_overflow`` never sets in correct operation, and the OVERFLOW register
+reports it as an error of the block.
+
+Free list and free-index queues
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+``rob_free_list`` sends the free indices of its bank to the top on
+``fl_valid`` and ``fl_index``, at most one per cycle and only while it holds a
+credit. After reset it sends the indices 0 to 255 from a fresh-cell counter.
+After that it sends the index of every bank read, in read order, from a FIFO
+kept in ``u_free_ram``. The FIFO has 512 entries, eight to a word. Every read
+in the port register writes one entry with its byte lane, and a send reads
+one entry. The FIFO never holds more than 256 indices, one for every cell,
+which an assertion checks. An entry is read at the earliest one cycle after
+its write, because a read of a word in the cycle of its write returns the old
+data, and the pointers count only entries written at earlier edges.
+
+A send takes two cycles: the register file read, and the ``fl_index`` output
+register. A cell read at the bank port in cycle 0 is pushed in cycle 1 and
+can leave on ``fl_valid`` in cycle 4 at the earliest, so it is in the top's
+queue from cycle 5. ``F_b`` counts it from cycle 1, which is why a grant
+needs condition 5 of `Admission`_.
+
+At the top, ``rob_fl_queue`` keeps up to ``FLQ_DEPTH`` (8) indices of its bank
+in flip-flops and shows its count, its head and the entry after the head.
+The free list starts with 8 credits, and the queue returns one credit on
+``fl_credit`` for each index taken out, at most one per cycle, keeping a count
+of the credits it still owes. Two indices can be taken in one cycle. The
+tracker then takes the head and a grant the entry after it. A pop from an
+empty queue is ignored, and the users never ask for one, because the tracker
+waits on an empty queue and a grant requires condition 5 of `Admission`_.
+
+Read latency
+------------
+
+A cell read issued by delivery in cycle 0 reaches ``dlv_`` in cycle 6. Every
+bank has the same latency. The 9-cycle limit would allow three added
+repeater stages on the long bank paths, and the credit loop below allows one
+without a change.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 12 88
+
+   * - Cycle
+     - Stage
+   * - 0
+     - Delivery issue register drives ``rd_valid`` and ``rd_index`` at the
+       bank port, and the beat information goes to ``rob_egress``
+   * - 1
+     - Bank port register, SRAM address applied or staging hit found
+   * - 2
+     - SRAM read data or staged codeword
+   * - 3
+     - Bank output register, ``rd_data`` and ``rd_data_valid`` at the bank
+       port
+   * - 4
+     - Read crossbar register in ``rob_egress``
+   * - 5
+     - SEC-DED check and correct register
+   * - 6
+     - Egress buffer and ``dlv_`` output register, ``dlv_valid`` high
+
+An assertion in ``rob_egress`` checks that a beat issued in cycle 0, with an
+empty buffer and ``dlv_ready`` high, has ``dlv_valid`` by cycle 9.
+
+A credit of the egress buffer is spent in the cycle before cycle 0 and can be
+spent again in cycle 8, so one credit serves one beat in nine cycles, and the
+``EGRESS_DEPTH`` of 10 keeps one beat per cycle with one cycle to spare.
+Every repeater stage added to the read path lengthens that loop by one cycle,
+so a second added stage needs ``EGRESS_DEPTH`` of 11.
+
+SEC-DED code
+------------
+
+Every 64-bit word of a beat is protected by a (72,64) Hsiao code with eight
+check bits. Each data bit has an odd-weight column of eight bits: the 56
+columns of weight 3 and eight of weight 5. The columns of the check bits are
+the unit vectors. Check bit j is the XOR of the data bits whose column has bit
+j set.
+
+.. list-table:: Columns of the data bits in hexadecimal, data bit = row + column heading, column bit j = check bit j
+   :header-rows: 1
+   :widths: 16 10 10 10 10 10 10 10 10
+
+   * - Data bits
+     - +7
+     - +6
+     - +5
+     - +4
+     - +3
+     - +2
+     - +1
+     - +0
+   * - 56
+     - 57
+     - 4f
+     - 3e
+     - 3d
+     - 3b
+     - 37
+     - 2f
+     - 1f
+   * - 48
+     - e0
+     - d0
+     - c8
+     - c4
+     - c2
+     - c1
+     - b0
+     - a8
+   * - 40
+     - a4
+     - a2
+     - a1
+     - 98
+     - 94
+     - 92
+     - 91
+     - 8c
+   * - 32
+     - 8a
+     - 89
+     - 86
+     - 85
+     - 83
+     - 70
+     - 68
+     - 64
+   * - 24
+     - 62
+     - 61
+     - 58
+     - 54
+     - 52
+     - 51
+     - 4c
+     - 4a
+   * - 16
+     - 49
+     - 46
+     - 45
+     - 43
+     - 38
+     - 34
+     - 32
+     - 31
+   * - 8
+     - 2c
+     - 2a
+     - 29
+     - 26
+     - 25
+     - 23
+     - 1c
+     - 1a
+   * - 0
+     - 19
+     - 16
+     - 15
+     - 13
+     - 0e
+     - 0d
+     - 0b
+     - 07
+
+For example, data bit 63 has column 0x57 and data bit 0 has column 0x07. The
+same code is held row by row in ``rob_pkg`` (``HSIAO_ROW``), and the two forms
+agree.
+
+Codeword layout
+~~~~~~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 70
+
+   * - Codeword bits
+     - Contents
+   * - 64w + 63 to 64w
+     - Data word w (w = 0 to 7), ``rsp_data`` bits 64w + 63 to 64w
+   * - 512 + 8w + 7 to 512 + 8w
+     - Check byte of word w
+
+Bit b of word w used by INJECT is data bit 64w + b of the codeword for b below
+64 and check bit 512 + 8w + (b - 64) for b of 64 to 71.
+
+Decoding
+~~~~~~~~
+
+The decoder forms the syndrome of each word, the received check byte XOR the
+check byte computed from the received data.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 70
+
+   * - Syndrome
+     - Result
+   * - 0
+     - No error
+   * - Equal to the column of data bit i
+     - Data bit i is flipped back, corrected
+   * - A unit vector
+     - Check bit error, the data is right, corrected
+   * - Any other value
+     - Uncorrectable, the data is passed as stored
+
+A beat is delivered with ``dlv_error`` set when any of its words is
+uncorrectable. It counts in CORRECTED when at least one word was corrected
+and none is uncorrectable, and in UNCORRECTABLE when ``dlv_error`` is set.
+
+Poison
+~~~~~~
+
+The poison codeword has all 512 data bits 0 and every check byte 0x03, which
+is the check byte of a zero word (0x00) with bits 1 and 0 inverted. Its
+syndrome is 0x03 in every word. That has weight 2, which is neither a column
+nor a unit vector, so every word is uncorrectable and the beat leaves with
+``dlv_error`` set and all-zero data. A single bit error in storage changes
+the syndrome of one word only, so a poisoned beat keeps ``dlv_error`` set.
+
+Reset
+-----
+
+``rst_n`` is asynchronous to ``clk``. ``rob_reset_sync`` samples it in two
+flip-flops, holds its output low for eight more cycles after the sampled
+release, and registers the result. Two registers in ``rob_top`` then drive
+``core_rst_n`` to the top units and ``bank_rst_n[b]`` to each bank, in the
+same cycle. ASAP7 scan flip-flops have no asynchronous reset, so every reset
+in the design is synchronous.
+
+.. list-table:: Reset timing, in rising edges of ``clk``
+   :header-rows: 1
+   :widths: 60 40
+
+   * - Event
+     - Edges
+   * - ``rst_n`` sampled low to ``core_rst_n`` low
+     - 3
+   * - ``rst_n`` sampled high to ``core_rst_n`` high
+     - 11
+   * - Shortest time in reset, for a pulse sampled low at one edge
+     - 9 cycles
+   * - End of reset to ``rsp_ready`` high
+     - 1
+   * - End of reset to ``req_ready`` high (QP table initialization)
+     - 129
+
+A low pulse of ``rst_n`` is seen when a rising edge of ``clk`` samples it. The
+stretch covers the bank output register and every value in flight between
+the banks and the top, so nothing issued before a reset reaches the top after
+it. The banks are reset with the top and never alone, so the block has one
+reset domain.
+
+While ``core_rst_n`` is low, ``req_ready``, ``rsp_ready``, ``gnt_valid`` and
+``dlv_valid`` are low, so no port takes a transfer while the logic behind it
+is in reset. The reset forgets every outstanding read, tag, cell and beat.
+
+.. list-table:: State after reset
+   :header-rows: 1
+   :widths: 40 60
+
+   * - State
+     - Value
+   * - Tag flags
+     - Free only (tag status 0x40)
+   * - QP words
+     - Code 2, occupancy 0, busy 0, written by the 128-cycle initialization
+   * - ``F``, ``F_b``, ``s``
+     - 1024, 256, 0
+   * - Free lists
+     - Fresh-cell counter at 0, FIFO empty, 8 credits
+   * - Free-index queues, staging and shadows
+     - Empty
+   * - Counters, OVERFLOW, ``wr_overflow``
+     - 0
+   * - INJECT
+     - Disarmed
+   * - ``CTRL.armed``
+     - 0
+
+The SRAM and register file contents are not cleared, and no value from them
+is used before it is written. The QP words are initialized, a tag record is
+written at the grant, and an arrival record at the first beat, before which
+the tracker uses a fresh record. The tag link of a tag is used only when a
+later grant on its QP has written it, a cell link is written before its cell
+is delivered, and a bank cell before it is read. The free-list FIFO reads
+only entries that it has written.
+
+``CTRL.armed`` is 0 after reset and every read gets DEFER_DISARMED until the
+transport engine writes it to 1. The transport engine does so once it
+forwards no beat of a read granted before the reset, because such a beat would
+otherwise be taken as data of a read granted afterwards with the same tag.
+Until then no tag is open, and every beat is dropped and counted.
+
+Clocking and modes
+------------------
+
+The block has one clock, ``clk``, and one SDC clock of that name.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 34 66
+
+   * - Item
+     - Value
+   * - Period
+     - 1.000 ns in mode ``func``, 10.000 ns in mode ``shift``
+   * - Modes
+     - ``scan_en`` is 0 in ``func`` and 1 in ``shift`` by case analysis
+   * - Uncertainty
+     - 30 ps setup, 10 ps hold, both modes
+   * - Corners
+     - Setup at SS 0.63 V 100 C. Hold at SS and at FF 0.77 V 0 C
+   * - Skew through the hierarchy
+     - At most 100 ps
+
+.. list-table:: Port delays in mode ``func``
+   :header-rows: 1
+   :widths: 34 33 33
+
+   * - Ports
+     - Input delay
+     - Output delay
+   * - ``req_``, ``gnt_``
+     - 400 ps
+     - 400 ps
+   * - ``rsp_``
+     - 500 ps
+     - 500 ps
+   * - ``dlv_``
+     - 450 ps
+     - 450 ps
+
+The delays count from the mean clock arrival at the port registers. Every top
+and bank port is registered at its first or last flip-flop. The bank port
+budgets start at 60% of the period outside the bank and are refined from the
+placed top until one bank abstract meets them at all four instances.
+
+The clock enters on the inner edge of the L near the hub. Each bank builds its
+own tree. The top tree drives the four bank clock pins, three of which are at
+the hub, and balances its own flip-flops to the bank pin latency plus the
+bank's internal insertion delay taken from its abstract.
+
+Scan and clock gating
+---------------------
+
+Every flip-flop is a scan flip-flop (ASAP7 SDFH). The flip-flops are swapped
+and the chains stitched by the project's own OpenDB script, because the
+flow's scan replacement does not work with this kit. The top has eight
+chains of its own and each bank two, all brought out on the top ports as
+given in :doc:`interface`. The scan ports stand in the RTL at both levels with
+their outputs tied to 0 until the chains are stitched. Shift runs at 100 MHz.
+
+Wide registers with an enable are clocked through ``rob_clock_gate``, an
+ASAP7 integrated clock gate whose test enable is ``scan_en``, so every gated
+flip-flop shifts in mode ``shift``.
+
+.. list-table:: Clock-gated registers
+   :header-rows: 1
+   :widths: 30 70
+
+   * - Unit
+     - Registers
+   * - ``rob_ingress``
+     - Port register, skid entry, beat register
+   * - ``rob_tracker``
+     - Beat codeword in the record and decision stages, write data register
+   * - ``rob_bank``
+     - Write staging entries, output register
+   * - ``rob_egress``
+     - Egress FIFO entries, ``dlv_`` output register
+
+Power
+-----
+
+The static IR drop limit of 3% per rail is shared between the levels,
+because their drops add: 2.5% in the top grid and 0.5% inside a bank. At the
+typical supply of 0.70 V these are 17.5 mV and 3.5 mV.
+
+Banks route signals on M1 to M5 and keep their grid at M5 or below: M1 and M2
+rails and M5 straps over the M4 supply stripes of the macros. Their supply
+pins are the M5 straps. The top routes signals up to M7 and carries its mesh
+on M8 and M9, fed from bumps on a regular pitch over the L that the IR
+analysis takes as its sources, with stacked vias down to the M5 straps of each
+bank.
+
+.. list-table:: Macro power used in the IR analysis
+   :header-rows: 1
+   :widths: 34 14 14 14 24
+
+   * - Macro
+     - Power
+     - Per bank
+     - Top
+     - Block
+   * - fakeram_256x128
+     - 2.0 mW
+     - 4
+     - 0
+     - 32.0 mW
+   * - fakeram_256x64
+     - 1.2 mW
+     - 1
+     - 0
+     - 4.8 mW
+   * - fakeregfile_64x64
+     - 1.0 mW
+     - 1
+     - 0
+     - 4.0 mW
+   * - fakeregfile_128x64
+     - 1.0 mW
+     - 0
+     - 5
+     - 5.0 mW
+
+A bank carries 10.2 mW of macro power and the top 5.0 mW, 45.8 mW for the
+block. The standard-cell power comes from the activity of the sustained
+workload run.
+
+Floorplan
+---------
+
+The outline is an L. Its bounding box is ``W x H``, and the transport engine
+takes the northeast quarter of the box. The four banks stand in a pinwheel
+around one hub: three banks in the west arm and one in the south arm, with
+the top's own logic in the rest of the south arm.
+
+Bank size
+~~~~~~~~~
+
+Inside a bank the six macros are never turned by 90 degrees, because their
+signal pins and M4 supply stripes work only unturned. Every macro has its
+pins on its west edge, the long edge, so the macros stand in four columns
+with their pin edges facing the logic between them.
+
+.. list-table:: Bank macro columns, west to east
+   :header-rows: 1
+   :widths: 12 40 16 32
+
+   * - Column
+     - Macros, south to north
+     - Orientation
+     - Height
+   * - 1
+     - ``u_payload0``, ``u_check``
+     - MY
+     - 84 + 42 = 126 um
+   * - 2
+     - ``u_payload1``, ``u_free_ram``
+     - R0
+     - 84 + 28 = 112 um
+   * - 3
+     - ``u_payload2``
+     - MY
+     - 84 um
+   * - 4
+     - ``u_payload3``
+     - R0
+     - 84 um
+
+Columns 1 and 2 face each other across one logic channel, and columns 3 and 4
+across another, with the control logic between the two pairs. Columns 3 and 4
+are the short ones, so the northeast corner of the bank, which holds every
+bank port, is free of macros.
+
+The bank's standard-cell area is an estimate until the first synthesis
+replaces it. It assumes about 22,000 cells at 0.13 um² each on average. That
+average takes about one cell in seven to be an SDFH scan flip-flop (0.36 um²,
+about 3,000 flip-flops in the port, staging and output registers) and the
+rest to average 0.09 um².
+
+.. list-table:: Bank size at 54% start utilization (estimate)
+   :header-rows: 1
+   :widths: 50 50
+
+   * - Item
+     - Value
+   * - fakeram_256x128, 4 x 16.72 x 84 um
+     - 5,617.9 um²
+   * - fakeram_256x64, 16.72 x 42 um
+     - 702.2 um²
+   * - fakeregfile_64x64, 8.36 x 28 um
+     - 234.1 um²
+   * - Macros
+     - 6,554.2 um²
+   * - Standard cells, 22,000 x 0.13 um²
+     - 2,860 um²
+   * - Core area at 54%, (6,554.2 + 2,860) / 0.54
+     - 17,434 um²
+   * - Height ``h``, tallest column 126 um plus 3 um above and below
+     - 132 um
+   * - Width ``w``, 17,434 / 132
+     - 132 um
+   * - Bank ``w x h``
+     - 132 x 132 um
+   * - Width left for logic, 132 - 4 x 16.72
+     - 65 um
+
+The 65 um left between the columns is split into two channels of about
+16 um between the facing pairs and about 33 um between the pairs.
+
+Outline
+~~~~~~~
+
+With the channel ``c`` = 12 um between banks, the outline follows from the
+bank size.
+
+.. list-table:: Outline (estimate, from the bank size)
+   :header-rows: 1
+   :widths: 50 50
+
+   * - Item
+     - Value
+   * - ``W = 2w + c``
+     - 276 um
+   * - ``H = 3h + 2c``
+     - 420 um
+   * - Notch, the northeast quarter ``W/2 x H/2``
+     - 138 x 210 um, from (138, 210) to (276, 420)
+   * - Area of the L, 3/4 of ``W x H``
+     - 86,940 um²
+   * - Four banks
+     - 69,696 um²
+   * - Top region ``(w + c/2) x (h/2 + c)``
+     - 138 x 78 um = 10,764 um², from (138, 132) to (276, 210)
+   * - Channels and the strip east of ``u_bank1`` and ``u_bank2``
+     - 6,480 um²
+
+The notch is a true quarter of the bounding box: the west arm is
+``w + c/2`` = 138 um wide, which is ``W/2``, and the south arm is
+``3h/2 + c`` = 210 um high, which is ``H/2``.
+
+.. list-table:: Bank placement
+   :header-rows: 1
+   :widths: 16 34 14 36
+
+   * - Instance
+     - Lower left to upper right
+     - Orientation
+     - Pin corner after the mirror
+   * - ``u_bank0``
+     - (0, 0) to (132, 132)
+     - R0
+     - Northeast, at the hub
+   * - ``u_bank1``
+     - (0, 144) to (132, 276)
+     - MX
+     - Southeast, at the hub
+   * - ``u_bank2``
+     - (0, 288) to (132, 420)
+     - MX
+     - Southeast, over ``u_bank1``
+   * - ``u_bank3``
+     - (144, 0) to (276, 132)
+     - MY
+     - Northwest, at the hub
+
+The sketch is not to scale.
+
+::
+
+   y=420  +-----------+
+          |  u_bank2  |
+          |   (MX)    |       transport engine
+   y=288  +-----------+       (notch, 138 x 210)
+          |  u_bank1  |
+   y=210  |   (MX)    +-------------------------+  <- req_, gnt_, clk
+          |           |  top region  138 x 78   |
+   y=144  +-----------+                         |
+   rsp_ ->             hub                      |
+   y=132  +-----------+  +----------------------+
+          |  u_bank0  |  |                      |
+          |   (R0)    |  |     u_bank3 (MY)     |
+   y=0    +-----------+  +----------------------+
+          x=0    x=132 ^ x=144                  x=276
+                      dlv_
+
+The hub is the crossing of the channel between ``u_bank0`` and ``u_bank1``
+with the channel between ``u_bank0`` and ``u_bank3``, at (138, 138). The
+pin corners of ``u_bank0``, ``u_bank1`` and ``u_bank3`` meet there.
+``u_bank2`` reaches the hub over ``u_bank1`` on M6 and M7, which is the
+longest 576-bit path of the block and the reason for the spare cycles of the
+read latency.
+
+Admission and ``u_qp_ram`` sit at the inner corner of the L (138, 210), next
+to the ``req_`` and ``gnt_`` pins. The tracker, the read crossbar and egress
+sit at the hub, and the other four register files between the two.
+
+The top's own cells and its five register files (5 x 8.36 x 33.6 um =
+1,404 um²) are planned for the top region at about 55%, which leaves
+4,516 um² for standard cells. The estimate of 16,000 cells at 0.13 um² needs
+2,080 um², or 32% with the register files. The register widths of the top
+RTL, however, add up to about 13,700 flip-flops (6,800 of them in the egress
+path, 2,000 each in the tag flags and the tracker, 1,700 in ingress), which take
+about 4,900 um² as SDFH flip-flops alone. The top's cells must therefore also
+use the channels and the strip beside the west arm, which bring the area
+outside the banks to 17,244 um², or 8,080 um² of standard cells at 55%. The
+first synthesis of ``rob_top`` gives the real area, and the outline is fixed
+at RTL freeze from it and from the measured bank size.
+
+Pins
+~~~~
+
+.. list-table::
+   :header-rows: 1
+   :widths: 18 12 70
+
+   * - Ports
+     - Pins
+     - Place
+   * - ``req_``, ``gnt_``
+     - 122
+     - Inner edges at the notch, next to the inner corner
+   * - ``clk``
+     - 1
+     - Inner edge at the inner corner, the point of the edge nearest the hub
+   * - ``rsp_``
+     - 534
+     - West edge on M6, two tracks apart (0.128 um), about 70 um centred on
+       the channel above ``u_bank0`` (y = 103 to 173 um)
+   * - ``dlv_``
+     - 551
+     - South edge on M7, two tracks apart (0.128 um), about 70 um centred on
+       the channel beside ``u_bank0`` (x = 103 to 173 um)
+   * - ``scan_``, ``rst_n``
+     - 34
+     - Free
+
+Neither wide bus fits in the 12 um mouth of a channel, which also takes the
+pin escapes of the banks facing it. Both therefore run about one bank length
+in top wiring over ``u_bank0``, and the M6 and M7 track budget over each bank
+counts them together with the bus of ``u_bank2``.
+
+Every bank has one pin plan. All its ports sit in its northeast corner, on
+the east part of the north edge and the north part of the east edge, and the
+mirrors turn that corner toward the hub.
+
+Throughput
+----------
+
+The data path must move one beat in on ``rsp_`` and one beat out on ``dlv_``
+in at least 95% of the cycles of the sustained workload, at both staging
+depths (``STAGE_DEPTH`` 3 and 2). The testbench measures this at the ports.
+
+.. list-table:: Sustained workload
+   :header-rows: 1
+   :widths: 30 70
+
+   * - Item
+     - Definition
+   * - Set-up
+     - Reset, wait for ``req_ready``, write 1 to ``CTRL.armed``. Alpha codes
+       stay at 2 (alpha 1).
+   * - QPs
+     - 32 active QPs, 3 + 7i mod 256 for i = 0 to 31
+   * - Lengths
+     - Uniform over 64 to 4096 bytes (n = 1 to 64, partial last beats
+       included), drawn anew after each grant
+   * - Requests
+     - In each cycle the source picks one active QP at random and sends its
+       pending read when the QP has no request waiting for its response and
+       fewer than 8 linked reads. A deferred read is sent again 2 to 12
+       cycles later with the same length. At most two requests wait for
+       their responses.
+   * - Beats
+     - A read may receive beats once its grant is transferred on ``gnt_``.
+       In every cycle the source offers the next beat of a read chosen at
+       random among the four oldest granted reads that have beats left, so
+       beats of up to four reads interleave at single-beat granularity. Each
+       read's beats go in offset order.
+   * - Delivery
+     - ``dlv_ready`` is held high
+   * - Window
+     - The 20,000 cycles that follow the first 3,000 cycles after the
+       ``CTRL.armed`` write
+   * - Checks
+     - Every delivered beat is compared with the reference model, no beat
+       is lost or delivered twice, and once the workload has drained
+       FREE_CELLS reads 1024, every BANK_FREE 256, OVERFLOW 0 and every tag
+       status 0x40.
+
+The run prints one line with the percentage of the window's cycles in which
+a beat was transferred on ``rsp_`` and a beat was transferred on ``dlv_``,
+with two decimals, for example::
+
+  FIGURE both_beats_pct 97.25
+
+The figure must be at least 95 at each staging depth.
+
+Protocol models
+---------------
+
+The ordering and ownership rules of grants, beats, picks, unlinks, aborts,
+releases and resets are model-checked in Murphi (``make model``, outside CI).
+Two models are used.
+
+The message model works at the level of events. It has 2 QPs (alpha 1 and
+alpha 1/2), 3 tags, 2 banks of 2 cells and reads of 1 or 2 cells, and allows
+one reset per trace, after which the transport engine may still forward beats
+of reads granted before it. Admission grants any free tag rather than the
+lowest, which covers the rule of the RTL. A freed cell is counted in ``F_b``
+at its bank read and reaches the queue later, as in `Free list and
+free-index queues`_. It checks these properties.
+
+* Tag flags are consistent, and a tag is granted again only when no beat of
+  its previous read can still arrive.
+* The QP lists hold exactly the live reads, in grant order.
+* Every cell has one owner, and the cells, ``F``, ``F_b`` and the
+  occupancies balance.
+* Every delivered beat is the beat of its read and offset, in order within
+  its QP, and a poisoned beat belongs to an aborted read.
+* No grant puts a QP over its threshold, counting ``held``.
+* Every read can complete.
+
+The model assumes that a read is unlinked before its last beat retires the
+tag. In the RTL the unlink passes the QP pipeline a few cycles after the pick
+(the record read, one cycle in stage 0 with priority over requests, and two
+more stages), while the last beat of even a one-cell read leaves on ``dlv_``
+no earlier than nine cycles after the pick, and delivery frees a read slot only
+after the unlink, so the assumption holds.
+
+The pipeline model must follow `QP pipeline`_ cycle by cycle with the stage
+table, the forwarding from the two operations ahead, the stall after a grant,
+the five top memories and the per-tag flags, and only those stalls and
+bypasses.
+
+A reference model at transaction level gives the outcome of every request
+and beat at the ports. It has no cycle timing, and it writes the directed
+cases of the testbench.
+
+Results
+-------
+
+No figure in this document has been measured yet. The sizes above are
+estimates from the macro sizes and an assumed cell area. Cell counts,
+utilization, timing, skew, IR drop, the read latency, ``both_beats_pct`` and
+the outcome of the protocol models come from the runs of the flow, the
+testbench and the models, and are recorded in the run records in ``runs/`` as
+they are made.
