@@ -439,6 +439,13 @@ The transport engine must release a tag only when it forwards no more beats for
 it, because a beat of the old read that arrives after the tag has been granted
 again is taken as a beat of the new read.
 
+The transport engine sends TAG_ABORT only for a read whose last beat it has not
+sent, and sends no beat of that tag after the abort. Otherwise the last beat
+can complete the read, the tag can be delivered and granted again to a read
+requested ahead of the abort, and the abort then closes and poisons that new
+read. Under this rule every abort finds its tag open, so every aborted tag is
+held until its release.
+
 Reset
 -----
 

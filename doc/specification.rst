@@ -12,9 +12,8 @@ and is built on two levels, the top ``rob_top`` and the bank partition
 ``u_bank3``).
 
 The ports, the configuration registers, the response codes and the outcome
-wherever two requests meet are given in :doc:`interface`, which is binding.
-This document describes how the block produces that behaviour, and gives the
-floorplan, clocking and power plan that the implementation follows.
+wherever two requests meet are specified in :doc:`interface`, which is binding
+and is not repeated here.
 
 Design overview
 ---------------
@@ -557,8 +556,8 @@ formed and only keeps the responses in request order. The QP of an
 ALPHA_WRITE or ALPHA_READ is the one in the register address, while
 ``gnt_qp`` returns the request's ``req_qp``.
 
-The pipeline is model-checked cycle by cycle, with all five top memories
-and the per-tag flags (see `Protocol models`_).
+The pipeline is model-checked cycle by cycle together with the memories
+behind it and the per-tag flags (see `Protocol models`_).
 
 Grant channel
 ~~~~~~~~~~~~~
@@ -567,8 +566,9 @@ Responses leave through a queue of four entries whose first entry is the
 ``gnt_`` output register. Every request operation reserves an entry when it
 enters stage 0 and releases it when its response is transferred on ``gnt_``.
 A request operation is taken only while fewer than four are reserved, so
-``gnt_ready`` low never loses a response, and with ``gnt_ready`` high the
-pipeline still takes one request per cycle. Unlinks produce no response and
+``gnt_ready`` low never loses a response. With ``gnt_ready`` high, four
+entries cover the three cycles from stage 0 to the ``gnt_`` register, so the
+queue never holds back the pipeline. Unlinks produce no response and
 need no entry.
 
 Response path and tracker
@@ -604,16 +604,16 @@ The tracker takes one beat or abort per cycle through three stages.
      - The beat waits in the ingress beat register. The arrival record of its
        tag is read, and the tag record too when the tag is open and not
        started.
-   * - Record
+   * - Fetch
      - The record data arrives and is kept while the beat waits.
-   * - Decision
+   * - Check
      - The record is chosen, the beat is checked, the next cell is taken,
        and the write, the chain link, the record update and the flag events
        are issued.
 
 The tag flags come from the registered ``tag_open`` and ``tag_started``
 vectors of ``rob_order``. Those lag the tracker's own events by up to two
-cycles, so the decision stage also applies its own recent started, done and
+cycles, so the check stage also applies its own recent started, done and
 abort events to them. The record for a beat is chosen as follows.
 
 * A tag that has not started gets a fresh record: arrived 0, current the
@@ -621,6 +621,13 @@ abort events to them. The record for a beat is chosen as follows.
 * A started tag takes the newer of the last two arrival records written,
   when one of them is of the same tag, and otherwise the record read from
   ``u_arrival_ram``. Those two writes may have landed after the read.
+
+The flags and the matches against the two recent records are formed while
+the beat is in the fetch stage, counting the decision that the check stage
+makes in the same cycle, and are registered, so the check stage starts from
+registers. It evaluates the offset, the remaining cells, the last cell and
+the write hold for all four candidate records at once (the stored record, the
+two recent ones and the fresh one) and selects the results at the end.
 
 A beat is accepted when its tag is open, its offset equals 64 * arrived and
 arrived is below the number of cells. The last condition is the same as an
@@ -637,7 +644,7 @@ index one cycle later, and makes it the current cell. The arrival record is
 written back with arrived + 1. The first accepted beat marks the tag started,
 and the last one marks it done and closed once its write has been issued.
 
-The tracker holds the beat in the decision stage, and with it
+The tracker holds the beat in the check stage, and with it
 ``beat_ready``, while its write would meet a read of the same bank with that
 bank's staging full (see `Staging shadow`_), or while the next bank's
 free-index queue is empty and the beat is not the last of its read. A waiting
@@ -646,7 +653,7 @@ abort also holds new beats, and an abort fill holds them until it ends.
 Bank write issue
 ~~~~~~~~~~~~~~~~
 
-The decision stage loads the tracker's write issue register, which drives
+The check stage loads the tracker's write issue register, which drives
 ``wr_valid``, ``wr_index`` and ``wr_data`` of the banks in the next cycle.
 The data bus is shared by the four banks and one bank is written per cycle.
 A write loaded in cycle w - 1 is at the bank port in cycle w and in the bank
@@ -738,7 +745,8 @@ while the second slot prepares the next read.
    count to ``rob_egress``. ``free_valid`` and ``free_bank`` are the issue
    register's, so admission counts the freed cell from cycle 1.
 #. A slot is freed once its last cell has been issued and its unlink has
-   written the QP word.
+   been taken by the QP pipeline, without waiting for the unlink to finish,
+   so that short reads follow each other closely.
 
 Delivery holds one credit for each egress buffer entry. It starts with
 ``EGRESS_DEPTH`` credits, spends one per issued cell, and gets one back in
@@ -750,7 +758,11 @@ spent, so ten credits sustain one beat per cycle (see `Read latency`_).
 The two held slots of `Held count`_ are the two read slots. The count of a
 slot is loaded with n when its record arrives, falls by one with each issued
 cell in the cycle in which admission counts that cell as free, and is valid
-from the cycle after the read's ``unlink_done``.
+from the cycle after the read's ``unlink_done``. Unlinks finish in the order
+in which they were sent, and each read carries a 3-bit pick sequence number
+that ``unlink_done`` is matched against. A completion whose read has already
+left its slot is ignored. All cells of that read have been issued by then,
+and the occupancy covers them until the unlink writes the QP word.
 
 A single QP that streams one-cell reads gets about one read every four
 cycles, because each read of the QP becomes ready only after its
@@ -780,9 +792,9 @@ Abort and release
 -----------------
 
 A configuration write to TAG_ABORT reaches the tracker as an abort request.
-The tracker stops taking beats, lets the abort enter its record stage as soon
+The tracker stops taking beats, lets the abort enter its fetch stage as soon
 as that stage is empty, and reads the tag record and the arrival record for
-it as for a first beat. In the decision stage the abort finds the tag's
+it as for a first beat. In the check stage the abort finds the tag's
 record by the same rules as a beat.
 
 * When the tag is open and has cells missing, the tag is closed and marked
@@ -794,11 +806,19 @@ record by the same rules as a beat.
   record is written with arrived = n, and the tag is done.
 * Otherwise (the tag is free, done or delivered) the abort does nothing.
 
-``abort_ready`` pulses in the cycle after the abort reaches the decision
-stage, when the tag is already closed, and ``rob_config`` then queues the
-ACK. Every beat transferred on ``rsp_`` after the ACK is therefore dropped,
+``abort_ready`` pulses in the cycle after the abort reaches the check
+stage, together with the close event to ``rob_order``. The tracker applies
+that close to every later beat itself, and ``rob_config`` queues the ACK only
+after the pulse. Every beat transferred on ``rsp_`` after the ACK is therefore dropped,
 and a beat accepted before the abort is delivered with its data. The read is
 delivered like any other, with ``dlv_error`` set on every poisoned beat.
+
+The transport engine must not send TAG_ABORT for a read whose last beat it
+has already transferred, and it must hold the last beat of a read back from
+the time it sends TAG_ABORT until the ACK. Otherwise the read can complete,
+leave on ``dlv_`` and its tag be granted to a read requested ahead of the
+abort, which the abort then poisons. Under this rule every abort finds its
+tag open, and every release finds its tag held.
 
 A held tag returns to the pool only after both its last beat has been
 transferred on ``dlv_`` and a TAG_RELEASE write has cleared held, in either
@@ -1251,7 +1271,7 @@ flip-flop shifts in mode ``shift``.
    * - ``rob_ingress``
      - Port register, skid entry, beat register
    * - ``rob_tracker``
-     - Beat codeword in the record and decision stages, write data register
+     - Beat codeword in the fetch and check stages, write data register
    * - ``rob_bank``
      - Write staging entries, output register
    * - ``rob_egress``
@@ -1414,7 +1434,7 @@ bank size.
    * - Channels and the strip east of ``u_bank1`` and ``u_bank2``
      - 6,480 um²
 
-The notch is a true quarter of the bounding box: the west arm is
+The notch is a true quarter of the bounding box, because the west arm is
 ``w + c/2`` = 138 um wide, which is ``W/2``, and the south arm is
 ``3h/2 + c`` = 210 um high, which is ``H/2``.
 
@@ -1579,38 +1599,35 @@ Protocol models
 ---------------
 
 The ordering and ownership rules of grants, beats, picks, unlinks, aborts,
-releases and resets are model-checked in Murphi (``make model``, outside CI).
-Two models are used.
+releases and resets are model-checked in Murphi before and alongside the
+RTL, in a message model and a cycle-by-cycle model of the QP pipeline. Their
+rules, properties, sizes, what they leave out, their results and their
+counterexamples are given in :doc:`models`. The design follows these
+decisions taken in the models.
 
-The message model works at the level of events. It has 2 QPs (alpha 1 and
-alpha 1/2), 3 tags, 2 banks of 2 cells and reads of 1 or 2 cells, and allows
-one reset per trace, after which the transport engine may still forward beats
-of reads granted before it. Admission grants any free tag rather than the
-lowest, which covers the rule of the RTL. A freed cell is counted in ``F_b``
-at its bank read and reaches the queue later, as in `Free list and
-free-index queues`_. It checks these properties.
-
-* Tag flags are consistent, and a tag is granted again only when no beat of
-  its previous read can still arrive.
-* The QP lists hold exactly the live reads, in grant order.
-* Every cell has one owner, and the cells, ``F``, ``F_b`` and the
-  occupancies balance.
-* Every delivered beat is the beat of its read and offset, in order within
-  its QP, and a poisoned beat belongs to an aborted read.
-* No grant puts a QP over its threshold, counting ``held``.
-* Every read can complete.
-
-The model assumes that a read is unlinked before its last beat retires the
-tag. In the RTL the unlink passes the QP pipeline a few cycles after the pick
-(the record read, one cycle in stage 0 with priority over requests, and two
-more stages), while the last beat of even a one-cell read leaves on ``dlv_``
-no earlier than nine cycles after the pick, and delivery frees a read slot only
-after the unlink, so the assumption holds.
-
-The pipeline model must follow `QP pipeline`_ cycle by cycle with the stage
-table, the forwarding from the two operations ahead, the stall after a grant,
-the five top memories and the per-tag flags, and only those stalls and
-bypasses.
+* The transport engine sends TAG_ABORT only for a read whose last beat it has
+  not yet transferred, and holds that last beat back until the ACK of the
+  abort (see `Abort and release`_).
+* The transport engine writes ``CTRL.armed`` only when no beat of a read
+  granted before the reset can still arrive (see `Reset`_).
+* An unlink has priority over a request operation. An unlink waits at the
+  pipeline input only while the pipeline holds, and no operation is decided
+  then.
+* The unlink of a read writes its QP word before the last beat of the read is
+  transferred on ``dlv_``. In the RTL an unlink is taken with priority and
+  finishes two stages later, delayed by the hold after a grant by two
+  cycles at most, while the last beat of even a one-cell read leaves no earlier than
+  nine cycles after the pick. Delivery also frees a read slot only after its
+  unlink has been taken, so the rule holds by timing.
+* ``held`` counts a picked read only after its unlink has written the QP
+  word, and until then the read counts in ``occ``.
+* In stage 2 the write of the operation one ahead has priority over the write
+  of the operation two ahead, for the QP word and for the tag link.
+* The tag link memory is never cleared. The link of an unlinked tag is not
+  read again until the tag is granted and gets a successor, and idle is
+  decided by comparing the forwarded tail with the tag.
+* A read is decided at most every second cycle after a grant, so that the
+  tag pool register has seen the grant.
 
 A reference model at transaction level gives the outcome of every request
 and beat at the ports. It has no cycle timing, and it writes the directed
@@ -1619,9 +1636,9 @@ cases of the testbench.
 Results
 -------
 
-No figure in this document has been measured yet. The sizes above are
-estimates from the macro sizes and an assumed cell area. Cell counts,
-utilization, timing, skew, IR drop, the read latency, ``both_beats_pct`` and
-the outcome of the protocol models come from the runs of the flow, the
-testbench and the models, and are recorded in the run records in ``runs/`` as
-they are made.
+No figure of the implementation in this document has been measured yet. The
+sizes above are estimates from the macro sizes and an assumed cell area.
+Cell counts, utilization, timing, skew, IR drop, the read latency and
+``both_beats_pct`` come from the runs of the flow and the testbench, and are
+recorded in the run records in ``runs/`` as they are made. The results of
+the protocol models are given in :doc:`models`.

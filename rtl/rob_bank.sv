@@ -208,7 +208,7 @@ module rob_bank
 
   assign read_data = |hit_pending ? hit_data : store_rdata;
 
-  // the gate enable has its own flop so that no reset reaches the latch
+  // own flop for the gate enable, kept out of the reset logic
   always_ff @(posedge clk) begin
     output_load <= port_rd_valid;
   end

@@ -55,14 +55,16 @@ module rob_deliver
   logic [1:0][6:0] slot_cells;
   logic [1:0][6:0] slot_last_bytes;
   logic [1:0][9:0] slot_head;
+  logic [1:0][2:0] slot_sequence;
   logic [1:0] slot_unlink_sent;
-  logic [1:0] slot_unlinked;
   logic [1:0] slot_walked;
   logic [1:0][6:0] slot_remaining;
 
   logic pick_slot;
   logic unlink_slot;
-  logic done_slot;
+  logic [2:0] pick_sequence;
+  logic [2:0] done_sequence;
+  logic [1:0] done_match;
   logic walk_slot;
 
   logic pick_fire;
@@ -254,12 +256,25 @@ module rob_deliver
 
   // slot release
   // A slot is given back once its last cell is loaded and its unlink is
-  // done. Its held count still covers the cell in the issue register, and
-  // a new record reaches the slot two cycles after the release at the
-  // earliest, after that count has reached zero.
+  // sent, without waiting for the unlink to finish, so short reads follow
+  // each other closely. Its held count still covers the cell in the issue
+  // register, and a new record reaches the slot two cycles after the
+  // release at the earliest, after that count has reached zero.
   always_comb begin
     for (int i = 0; i < 2; i++) begin
-      release_slot[i] = slot_valid[i] && slot_unlinked[i] && (slot_walked[i] || (issue_now && walk_last && walk_slot == 1'(i)));
+      release_slot[i] = slot_valid[i]
+        && (slot_unlink_sent[i] || (unlink_fire && unlink_slot == 1'(i)))
+        && (slot_walked[i] || (issue_now && walk_last && walk_slot == 1'(i)));
+    end
+  end
+
+  // unlink completion
+  // Unlinks finish in the order they were sent. Each read carries a pick
+  // sequence number, and a completion whose read has already left its slot
+  // is ignored, since all of that read's cells are issued by then.
+  always_comb begin
+    for (int i = 0; i < 2; i++) begin
+      done_match[i] = unlink_done && slot_valid[i] && slot_sequence[i] == done_sequence;
     end
   end
 
@@ -270,21 +285,22 @@ module rob_deliver
       slot_fetch <= '0;
       slot_ready <= '0;
       slot_unlink_sent <= '0;
-      slot_unlinked <= '0;
       slot_walked <= '0;
       held_valid <= '0;
       pick_slot <= 1'b0;
       unlink_slot <= 1'b0;
-      done_slot <= 1'b0;
+      pick_sequence <= 3'd0;
+      done_sequence <= 3'd0;
     end else begin
       if (pick_fire) begin
         pick_slot <= !pick_slot;
+        pick_sequence <= pick_sequence + 3'd1;
       end
       if (unlink_fire) begin
         unlink_slot <= !unlink_slot;
       end
       if (unlink_done) begin
-        done_slot <= !done_slot;
+        done_sequence <= done_sequence + 3'd1;
       end
 
       for (int i = 0; i < 2; i++) begin
@@ -302,8 +318,7 @@ module rob_deliver
         if (unlink_fire && unlink_slot == 1'(i)) begin
           slot_unlink_sent[i] <= 1'b1;
         end
-        if (unlink_done && done_slot == 1'(i)) begin
-          slot_unlinked[i] <= 1'b1;
+        if (done_match[i]) begin
           held_valid[i] <= 1'b1;
         end
         if (issue_now && walk_last && walk_slot == 1'(i)) begin
@@ -313,7 +328,6 @@ module rob_deliver
           slot_valid[i] <= 1'b0;
           slot_ready[i] <= 1'b0;
           slot_unlink_sent[i] <= 1'b0;
-          slot_unlinked[i] <= 1'b0;
           slot_walked[i] <= 1'b0;
         end
       end
@@ -324,6 +338,7 @@ module rob_deliver
     for (int i = 0; i < 2; i++) begin
       if (pick_fire && pick_slot == 1'(i)) begin
         slot_tag[i] <= pick_tag;
+        slot_sequence[i] <= pick_sequence;
       end
       if (capture_valid && capture_slot == 1'(i)) begin
         slot_qp[i] <= record[7:0];

@@ -57,7 +57,7 @@ module rob_tracker
 
   localparam logic [CODE_BITS-1:0] POISON_CODE = {{WORDS{POISON_CHECK}}, {DATA_BITS{1'b0}}};
 
-  // lookup stage
+  // lookup
   logic abort_busy;
   logic abort_pending;
   logic abort_inject;
@@ -67,7 +67,7 @@ module rob_tracker
   logic arrival_ren;
   logic [63:0] arrival_rdata;
 
-  // record stage
+  // fetch stage
   logic fetch_valid;
   logic fetch_fresh;
   logic fetch_abort;
@@ -88,7 +88,7 @@ module rob_tracker
   logic [9:0] fetch_hold_head;
   record_t fetch_hold_record;
 
-  // decision stage
+  // check stage
   logic check_valid;
   logic check_abort;
   logic check_fill;
@@ -110,8 +110,13 @@ module rob_tracker
   logic previous_started;
   logic previous_closed;
 
+  logic fetch_same;
+  logic fetch_open;
+  logic fetch_started;
   logic closed_recent;
   logic started_recent;
+  logic started_next;
+  logic closed_next;
   logic tag_is_open;
   logic tag_is_started;
   record_t record;
@@ -128,6 +133,8 @@ module rob_tracker
   logic [3:0] candidate_offset;
   logic [3:0] candidate_clear;
   logic [3:0] choice;
+  logic fetch_newer;
+  logic fetch_older;
   logic match_newer;
   logic match_older;
   logic [3:0] bank_hold;
@@ -190,7 +197,7 @@ module rob_tracker
     end
   end
 
-  // record stage
+  // fetch stage
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       fetch_valid <= 1'b0;
@@ -210,7 +217,7 @@ module rob_tracker
     end
   end
 
-  rob_clock_gate u_record_gate (
+  rob_clock_gate u_fetch_gate (
     .clk(clk),
     .enable(beat_take),
     .test_enable(scan_en),
@@ -237,7 +244,7 @@ module rob_tracker
     end
   end
 
-  // decision stage
+  // check stage
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       check_valid <= 1'b0;
@@ -269,7 +276,7 @@ module rob_tracker
     end
   end
 
-  rob_clock_gate u_decision_gate (
+  rob_clock_gate u_check_gate (
     .clk(clk),
     .enable(check_free),
     .test_enable(scan_en),
@@ -280,11 +287,21 @@ module rob_tracker
     check_code <= fetch_code;
   end
 
-  // flags, with the tracker's own events that the order flags may not show yet
-  assign closed_recent = ((event_tag == check_tag) & (done_valid | abort_close_valid)) | ((previous_tag == check_tag) & previous_closed);
-  assign started_recent = ((event_tag == check_tag) & started_valid) | ((previous_tag == check_tag) & previous_started);
-  assign tag_is_open = tag_open[check_tag] & ~closed_recent;
-  assign tag_is_started = tag_started[check_tag] | started_recent;
+  // The order flags may lag the tracker's own events by up to two cycles, so
+  // the flags of an op entering the check stage add the events presented in
+  // this and the previous cycle and the decision being made now.
+  assign fetch_same = fetch_tag == check_tag;
+  assign closed_recent = ((event_tag == fetch_tag) & (done_valid | abort_close_valid)) | ((previous_tag == fetch_tag) & previous_closed) | (fetch_same & closed_next);
+  assign started_recent = ((event_tag == fetch_tag) & started_valid) | ((previous_tag == fetch_tag) & previous_started) | (fetch_same & started_next);
+  assign fetch_open = tag_open[fetch_tag] & ~closed_recent;
+  assign fetch_started = tag_started[fetch_tag] | started_recent;
+
+  always_ff @(posedge clk) begin
+    if (fetch_move) begin
+      tag_is_open <= fetch_open;
+      tag_is_started <= fetch_started;
+    end
+  end
 
   // record candidates: stored, older update, newer update, fresh
   assign candidate[0] = check_record;
@@ -292,9 +309,18 @@ module rob_tracker
   assign candidate[2] = recent_record[0];
   assign candidate[3] = {check_cells, check_head, 7'd0};
 
-  // newest first from the two updates that the record read missed
-  assign match_newer = recent_valid[0] & (recent_tag[0] == check_tag);
-  assign match_older = recent_valid[1] & (recent_tag[1] == check_tag);
+  // newest first from the two updates that the record read missed, matched
+  // against the bypass as it will stand after the decision made now
+  assign fetch_newer = record_write ? fetch_same : recent_valid[0] & (recent_tag[0] == fetch_tag);
+  assign fetch_older = record_write ? recent_valid[0] & (recent_tag[0] == fetch_tag) : recent_valid[1] & (recent_tag[1] == fetch_tag);
+
+  always_ff @(posedge clk) begin
+    if (fetch_move) begin
+      match_newer <= fetch_newer;
+      match_older <= fetch_older;
+    end
+  end
+
   assign choice[3] = ~check_fill & ~tag_is_started;
   assign choice[2] = ~check_fill & tag_is_started & match_newer;
   assign choice[1] = ~check_fill & tag_is_started & ~match_newer & match_older;
@@ -353,6 +379,8 @@ module rob_tracker
   assign record_write = write_go & (beat_op | last);
   assign check_leave = beat_drop | (beat_op & write_go) | (abort_first & ~abort_live) | (check_fill & write_go & last);
   assign check_free = ~check_valid | check_leave;
+  assign started_next = write_go & beat_op & ~tag_is_started;
+  assign closed_next = (write_go & last) | (abort_first & abort_live);
 
   always_comb begin
     for (int b = 0; b < 4; b++) begin
@@ -390,7 +418,7 @@ module rob_tracker
       previous_started <= 1'b0;
       previous_closed <= 1'b0;
     end else begin
-      started_valid <= write_go & beat_op & ~tag_is_started;
+      started_valid <= started_next;
       done_valid <= write_go & last;
       abort_close_valid <= abort_first & abort_live;
       abort_ready <= abort_first;

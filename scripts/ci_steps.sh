@@ -35,8 +35,26 @@ signoff_step() {
   [ "$rc" -eq 0 ] && verdict "$log"
 }
 
-step top_function signoff_step top_function signoff/rob_top.toml --only lock,design,bench --out build/signoff/ci_top_function
-step bank_function signoff_step bank_function signoff/rob_bank.toml --only lock,design,bench --out build/signoff/ci_bank_function
+# both levels side by side, since each run repeats the bench many times for its mutants
+mkdir -p build/ci
+signoff run signoff/rob_top.toml --only lock,design,bench,mutants --out build/signoff/ci_top_function \
+  >build/ci/top_function.log 2>&1 &
+top_pid=$!
+signoff run signoff/rob_bank.toml --only lock,design,bench,mutants --out build/signoff/ci_bank_function \
+  >build/ci/bank_function.log 2>&1 &
+bank_pid=$!
+
+finished() {
+  local log="$1"
+  local pid="$2"
+  wait "$pid"
+  local rc=$?
+  tail -n 40 "$log"
+  [ "$rc" -eq 0 ] && verdict "$log"
+}
+
+step top_function finished build/ci/top_function.log "$top_pid"
+step bank_function finished build/ci/bank_function.log "$bank_pid"
 
 for extra in "$@"; do
   step "$extra" make "$extra"

@@ -234,11 +234,15 @@ module rob_tb;
   bit tag_abort_sent[256];
   bit tag_abort_acked[256];
   bit tag_released[256];
+  bit tag_release_sent[256];
   int tag_poison_from[256];
   int tag_delivered[256];
   int tag_late[256];
   int injected[int];
   int qp_order[256][$];
+  bit tag_used[256];
+  logic [39:0] model_reads[256][$];
+  bit model_check = 1'b0;
   int active_tags[$];
   int release_wait[$];
   int read_serial = 1;
@@ -273,8 +277,9 @@ module rob_tb;
   int traffic_min_len = 64;
   int traffic_max_len = 4096;
   int traffic_per_qp = 8;
-  int traffic_len[256];
-  bit traffic_inflight[256];
+  int traffic_depth = 1;
+  int traffic_inflight[256];
+  int traffic_retry[256][$];
   longint traffic_retry_at[256];
   bit auto_beats = 1'b0;
   int beat_window = 4;
@@ -318,11 +323,13 @@ module rob_tb;
         forgotten++;
       end
       tag_state[t] = TAG_FREE;
+      tag_used[t] = 1'b0;
       tag_stopped[t] = 1'b0;
       tag_late[t] = 0;
       qp_order[t].delete();
       alpha_model[t] = 2;
-      traffic_inflight[t] = 1'b0;
+      traffic_inflight[t] = 0;
+      traffic_retry[t].delete();
       traffic_retry_at[t] = 0;
     end
     for (int b = 0; b < 4; b++) begin
@@ -333,7 +340,7 @@ module rob_tb;
     response_queue.delete();
     foreach (request_queue[i]) begin
       if (request_queue[i].origin == FROM_TRAFFIC) begin
-        traffic_inflight[request_queue[i].qp] = 1'b1;
+        traffic_inflight[request_queue[i].qp]++;
       end
     end
     free_model = 1024;
@@ -413,6 +420,9 @@ module rob_tb;
     value = 0;
     qp = tag_qp[tag];
     if (tag_state[tag] == TAG_FREE) begin
+      if (tag_used[tag]) begin
+        mask = 'h69;
+      end
       return 'h40;
     end
     if (tag_state[tag] == TAG_HELD) begin
@@ -461,7 +471,7 @@ module rob_tb;
   endfunction
 
   // read-back value where the bench knows it, mask 0 where it does not
-  function automatic int register_expect(int addr, int qp, output int mask);
+  function automatic int register_expect(int addr, output int mask);
     mask = 0;
     if (addr < 'h100) begin
       mask = 'h7;
@@ -510,6 +520,7 @@ module rob_tb;
   // a read granted
   function automatic void grant_read(int tag, int qp, int length);
     tag_state[tag] = TAG_LIVE;
+    tag_used[tag] = 1'b1;
     tag_serial[tag] = read_serial;
     read_serial++;
     tag_qp[tag] = qp;
@@ -523,6 +534,7 @@ module rob_tb;
     tag_abort_sent[tag] = 1'b0;
     tag_abort_acked[tag] = 1'b0;
     tag_released[tag] = 1'b0;
+    tag_release_sent[tag] = 1'b0;
     tag_poison_from[tag] = -1;
     tag_delivered[tag] = 0;
     for (int k = 0; k < 64; k++) begin
@@ -574,16 +586,16 @@ module rob_tb;
         end
       end
       if (status == GRANT) begin
-        if (tag_state[tag] != TAG_FREE) begin
+        // a release already on req_ may free the tag for a read requested ahead of it
+        if (tag_state[tag] != TAG_FREE && !(tag_state[tag] == TAG_HELD && tag_release_sent[tag])) begin
           fail($sformatf("%s: tag %0d granted before its last beat left and its release", what, tag));
         end
         grant_read(tag, request.qp, request.len);
       end
       if (request.origin == FROM_TRAFFIC) begin
-        traffic_inflight[request.qp] = 1'b0;
-        if (status == GRANT) begin
-          traffic_len[request.qp] = random_range(traffic_min_len, traffic_max_len);
-        end else begin
+        traffic_inflight[request.qp]--;
+        if (status != GRANT) begin
+          traffic_retry[request.qp].push_back(request.len);
           traffic_retry_at[request.qp] = cycle + random_range(2, 12);
         end
       end
@@ -602,7 +614,7 @@ module rob_tb;
     end
 
     if (request.kind == KIND_CONFIG_READ) begin
-      expected = register_expect(request.addr, request.qp, mask);
+      expected = register_expect(request.addr, mask);
       if (((data ^ expected) & mask) != 0) begin
         fail($sformatf("%s: read 'h%0h, expected 'h%0h under mask 'h%0h", what, data, expected, mask));
       end
@@ -659,6 +671,9 @@ module rob_tb;
     if (request.kind == KIND_WRITE && request.addr >= ADDR_ABORT && request.addr < ADDR_RELEASE) begin
       tag_abort_sent[request.addr % 256] = 1'b1;
     end
+    if (request.kind == KIND_WRITE && request.addr >= ADDR_RELEASE && request.addr < ADDR_FREE && tag_abort_sent[request.addr % 256]) begin
+      tag_release_sent[request.addr % 256] = 1'b1;
+    end
     if (request.kind == KIND_WRITE && request.addr == ADDR_INJECT && config_mapped(request.kind, request.addr, request.data)) begin
       inject_armed_model = 1'b1;
       inject_in_flight = 1'b1;
@@ -697,6 +712,23 @@ module rob_tb;
     end
   endfunction
 
+  // compare a delivered read with the reference model's
+  function automatic void check_model_read(int tag);
+    logic [39:0] expected;
+    int poisoned;
+    int last_bytes;
+    if (model_reads[tag].size() == 0) begin
+      fail($sformatf("read of tag %0d delivered, the reference model delivers no more reads of it", tag));
+      return;
+    end
+    expected = model_reads[tag].pop_front();
+    poisoned = tag_poison_from[tag] < 0 ? 255 : tag_poison_from[tag];
+    last_bytes = tag_len[tag] - 64 * (tag_cells[tag] - 1);
+    if (expected != {8'(tag), 8'(tag_qp[tag]), 8'(tag_cells[tag]), 8'(last_bytes), 8'(poisoned)}) begin
+      fail($sformatf("read of tag %0d (qp %0d, %0d cells, last %0d bytes, first poisoned beat %0d), reference model gives %010h", tag, tag_qp[tag], tag_cells[tag], last_bytes, poisoned, expected));
+    end
+  endfunction
+
   // a read has left on dlv_
   function automatic void finish_read(int tag);
     bit held;
@@ -705,6 +737,9 @@ module rob_tb;
     if (tag_abort_sent[tag]) begin
       accepted = tag_poison_from[tag] >= 0 ? tag_poison_from[tag] : tag_cells[tag];
       expected_dropped += tag_arrived[tag] - accepted;
+    end
+    if (model_check) begin
+      check_model_read(tag);
     end
     if (held && !tag_released[tag]) begin
       tag_state[tag] = TAG_HELD;
@@ -885,14 +920,15 @@ module rob_tb;
       return;
     end
     qp = traffic_qps[random_range(0, traffic_qps.size() - 1)];
-    if (traffic_inflight[qp] || qp_order[qp].size() >= traffic_per_qp || cycle < traffic_retry_at[qp]) begin
+    if (traffic_inflight[qp] >= traffic_depth || qp_order[qp].size() + traffic_inflight[qp] >= traffic_per_qp || cycle < traffic_retry_at[qp]) begin
       return;
     end
-    if (traffic_len[qp] == 0) begin
-      traffic_len[qp] = random_range(traffic_min_len, traffic_max_len);
+    traffic_inflight[qp]++;
+    if (traffic_retry[qp].size() > 0) begin
+      void'(send_request(KIND_READ, qp, traffic_retry[qp].pop_front(), 0, 0, FROM_TRAFFIC));
+    end else begin
+      void'(send_request(KIND_READ, qp, random_range(traffic_min_len, traffic_max_len), 0, 0, FROM_TRAFFIC));
     end
-    traffic_inflight[qp] = 1'b1;
-    void'(send_request(KIND_READ, qp, traffic_len[qp], 0, 0, FROM_TRAFFIC));
   endtask
 
   // aborts and releases of the transport engine
@@ -1184,7 +1220,12 @@ module rob_tb;
       end else begin
         idle = 0;
       end
-      if (waited > 100000) begin
+      if (waited > 20000) begin
+        for (int qp = 0; qp < 256; qp++) begin
+          if (qp_order[qp].size() > 0 && read_complete(qp_order[qp][0])) begin
+            fail($sformatf("complete read of tag %0d (qp %0d) not delivered", qp_order[qp][0], qp));
+          end
+        end
         fail("block does not go quiet");
         finish_run();
       end
@@ -1280,7 +1321,7 @@ module rob_tb;
     traffic_qps.delete();
     for (int i = 0; i < qp_count; i++) begin
       traffic_qps.push_back((first_qp + 7 * i) % 256);
-      traffic_len[(first_qp + 7 * i) % 256] = 0;
+      traffic_retry[(first_qp + 7 * i) % 256].delete();
     end
     traffic_min_len = min_len;
     traffic_max_len = max_len;
@@ -1305,13 +1346,25 @@ module rob_tb;
 
   // directed steps generated by the reference model
   logic [159:0] steps [0:4095];
+  logic [39:0] delivery [0:4095];
 
-  task automatic run_steps(string file);
+  task automatic run_steps(string name);
     int count;
+    string file;
+    file = {"tests/cases/", name, ".hex"};
     for (int i = 0; i < 4096; i++) begin
       steps[i] = '0;
+      delivery[i] = '0;
     end
     $readmemh(file, steps);
+    $readmemh({"tests/cases/", name, "_delivery.hex"}, delivery);
+    for (int t = 0; t < 256; t++) begin
+      model_reads[t].delete();
+    end
+    for (int i = 0; i < 4096 && delivery[i] != '0; i++) begin
+      model_reads[delivery[i][39:32]].push_back(delivery[i]);
+    end
+    model_check = 1'b1;
     count = 0;
     exact_admission = 1'b1;
     exact_registers = 1'b1;
@@ -1367,8 +1420,14 @@ module rob_tb;
     end
     exact_admission = 1'b0;
     exact_registers = 1'b0;
+    model_check = 1'b0;
     if (count < 10) begin
       fail($sformatf("%s holds %0d steps", file, count));
+    end
+    for (int t = 0; t < 256; t++) begin
+      if (model_reads[t].size() > 0) begin
+        fail($sformatf("%s: %0d reads of tag %0d that the reference model delivers were not delivered", file, model_reads[t].size(), t));
+      end
     end
   endtask
 
@@ -1394,6 +1453,7 @@ module rob_tb;
     real rate;
     start_traffic(64, qp_count, length, length);
     traffic_per_qp = 64;
+    traffic_depth = 4;
     measure(1000, cycles);
     rate = percent(measure_out, measure_cycles);
     $display("FIGURE %s %0.2f", name, rate);
@@ -1481,7 +1541,7 @@ module rob_tb;
   endtask
 
   task automatic test_admit();
-    run_steps("tests/cases/admit.hex");
+    run_steps("admit");
     arm();
     admission_burst();
     unlink_sweep();
@@ -1489,7 +1549,7 @@ module rob_tb;
   endtask
 
   task automatic test_beats();
-    run_steps("tests/cases/beats.hex");
+    run_steps("beats");
     arm();
     bad_beat_pct = 10;
     start_traffic(11, 16, 1, 4096);
@@ -1523,9 +1583,48 @@ module rob_tb;
     end
   endtask
 
+  // late beats of a held tag that wait in ingress behind the fills of other aborts
+  task automatic late_beats_behind_fill();
+    int status;
+    int held;
+    int first;
+    int second;
+    int reuse;
+    int id;
+    for (int delay = 0; delay < 4; delay++) begin
+      read_request(80, 128, status, held);
+      config_write(ADDR_ABORT + held, 0);
+      quiesce();
+      read_request(81, 4096, status, first);
+      read_request(82, 4096, status, second);
+      void'(send_request(KIND_WRITE, 0, 0, ADDR_ABORT + first, 0));
+      id = send_request(KIND_WRITE, 0, 0, ADDR_ABORT + second, 0);
+      wait_result(id);
+      wait_cycles(delay);
+      send_beat(held, 0, 2);
+      send_beat(held, 64, 2);
+      while (beat_queue.size() > 0 || (rsp_valid && !rsp_ready)) begin
+        @(posedge clk);
+      end
+      @(posedge clk);
+      config_write(ADDR_RELEASE + held, 0);
+      read_request(83, 256, status, reuse);
+      if (status != GRANT || reuse != held) begin
+        fail($sformatf("late beats behind a fill: read after the release gets status %0d tag %0d, tag %0d expected", status, reuse, held));
+      end
+      quiesce();
+      complete_read(reuse);
+      quiesce();
+      config_write(ADDR_RELEASE + first, 0);
+      config_write(ADDR_RELEASE + second, 0);
+      quiesce();
+    end
+  endtask
+
   task automatic test_abort();
-    run_steps("tests/cases/abort.hex");
+    run_steps("abort");
     arm();
+    late_beats_behind_fill();
     abort_race();
     abort_per_mille = 20;
     start_traffic(20, 16, 64, 2048);

@@ -44,6 +44,7 @@ export CORE_UTILIZATION = 54
 export CORE_MARGIN = 1.08
 export MACRO_CHANNEL = 14
 export MACRO_HALO = 2
+export NORTH_BAND = 5.4
 export PIN_CORNER = 0.5
 export MAX_ROUTING_LAYER = M5
 export MIN_ROUTING_LAYER = M2

@@ -1,0 +1,84 @@
+PROJECT_DIR := $(abspath $(dir $(lastword $(MAKEFILE_LIST)))../..)
+BUILD_DIR ?= $(PROJECT_DIR)/build
+
+export DESIGN_NAME = rob_top
+export DESIGN_NICKNAME = rob_top
+export PLATFORM = asap7
+
+# synthesis
+# rob_bank is elaborated for its ports and then kept as a black box. slang
+# still checks the bank's own modules, so its memory views are read as well.
+RTL_FILES = rob_pkg.sv \
+            rob_sram_256x128.sv \
+            rob_sram_256x64.sv \
+            rob_rf_128x64.sv \
+            rob_rf_64x64.sv \
+            rob_clock_gate.sv \
+            rob_reset_sync.sv \
+            rob_secded_enc.sv \
+            rob_secded_dec.sv \
+            rob_cell_store.sv \
+            rob_free_list.sv \
+            rob_bank.sv \
+            rob_ingress.sv \
+            rob_egress.sv \
+            rob_config.sv \
+            rob_admit.sv \
+            rob_tracker.sv \
+            rob_order.sv \
+            rob_deliver.sv \
+            rob_fl_queue.sv \
+            rob_bank_shadow.sv \
+            rob_top.sv
+export VERILOG_FILES = $(addprefix $(PROJECT_DIR)/rtl/,$(RTL_FILES))
+export VERILOG_INCLUDE_DIRS = $(PROJECT_DIR)/rtl
+export SYNTH_HDL_FRONTEND = slang
+export SYNTH_BLACKBOXES = rob_bank
+export SDC_FILE = $(PROJECT_DIR)/constraints/rob_top_func.sdc
+export ABC_CLOCK_PERIOD_IN_PS = 1000
+export CORNER = WC
+export ASAP7_USE_VT = LVT RVT SLVT
+
+# The stock full-adder map and the area-first mapping leave carry chains and
+# wide muxes about 150 ps too slow at 1 GHz, so map for delay from plain gates.
+export ADDER_MAP_FILE =
+export SYNTH_ARGS = -noabc
+export ABC_AREA = 0
+
+# Plain flip-flops map to DFFHQN only, because DFFHQx4 has no scan twin and the
+# scan stage swaps every flip-flop for SDFH. The platform assigns this list, so
+# it is overridden here.
+override DONT_USE_CELLS = *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4*
+export DONT_USE_CELLS
+
+# register files, read as black boxes from their Liberty views
+MACROS = fakeregfile_128x64
+BANK_MACROS = fakeram_256x128 fakeram_256x64 fakeregfile_64x64
+export GDS_ALLOW_EMPTY = fake.*
+
+# bank abstract, written from the placed bank
+# Its Liberty view stays out of synthesis, where the bank is a black box, so
+# that a new abstract does not start the top synthesis again.
+BANK_VIEWS ?= $(BUILD_DIR)/rob_bank/views
+export BANK_LEF ?= $(BANK_VIEWS)/rob_bank.lef
+export BANK_LIB ?= $(BANK_VIEWS)/rob_bank_ss.lib
+export ADDITIONAL_LEFS = $(foreach macro,$(MACROS),$(PLATFORM_DIR)/lef/$(macro).lef) $(BANK_LEF)
+export ADDITIONAL_LIBS = $(foreach macro,$(MACROS) $(BANK_MACROS),$(PLATFORM_DIR)/lib/NLDM/$(macro).lib)
+
+# floorplan
+# Bank channels and the wide bus spans follow the specification's floorplan.
+export BANK_CHANNEL = 12
+export CORE_MARGIN = 1.08
+export MACRO_HALO = 2
+export RSP_SPAN = 70
+export DLV_SPAN = 70
+export MIN_ROUTING_LAYER = M2
+export MAX_ROUTING_LAYER = M7
+export SCAN_CHAINS = 8
+export BANK_SCAN_CHAINS = 2
+
+# power grid
+export MESH_PITCH = 20
+
+# placement
+export PLACE_DENSITY = 0.60

@@ -1,0 +1,114 @@
+source $::env(FLOW_SCRIPTS)/libraries.tcl
+source $::env(FLOW_SCRIPTS)/bank_pins.tcl
+read_lef $::env(TECH_LEF)
+read_lef $::env(SC_LEF)
+foreach lef $::env(ADDITIONAL_LEFS) {
+  read_lef $lef
+}
+read_verilog $::env(LEVEL_DIR)/synth/1_synth.v
+link_design $::env(DESIGN_NAME)
+read_sdc $::env(SDC_FILE)
+
+set block [ord::get_db_block]
+set dbu [[ord::get_db_tech] getDbUnitsPerMicron]
+set db [ord::get_db]
+
+# cell and macro area
+# Each flip-flop is counted as the scan flip-flop that replaces it, so that the
+# start utilization holds after scan insertion.
+set cell_area 0.0
+set macro_area 0.0
+foreach inst [$block getInsts] {
+  set master [$inst getMaster]
+  if {[regexp {^DFFHQNx(\d)_ASAP7_75t_(\w+)$} [$master getName] -> drive vt]} {
+    set master [$db findMaster SDFHx${drive}_ASAP7_75t_$vt]
+  }
+  set area [expr {[$master getWidth] * [$master getHeight] / double($dbu * $dbu)}]
+  if {[$master isBlock]} {
+    set macro_area [expr {$macro_area + $area}]
+  } else {
+    set cell_area [expr {$cell_area + $area}]
+  }
+}
+
+# memory macros by query
+proc instances_of {block master_name} {
+  set found {}
+  foreach inst [$block getInsts] {
+    if {[[$inst getMaster] getName] eq $master_name} {
+      lappend found [$inst getName]
+    }
+  }
+  return [lsort -dictionary $found]
+}
+proc size_of {name} {
+  set master [[[ord::get_db_block] findInst $name] getMaster]
+  set dbu [[ord::get_db_tech] getDbUnitsPerMicron]
+  return [list [expr {[$master getWidth] / double($dbu)}] [expr {[$master getHeight] / double($dbu)}]]
+}
+set payload [instances_of $block fakeram_256x128]
+set check [instances_of $block fakeram_256x64]
+set free [instances_of $block fakeregfile_64x64]
+if {[llength $payload] != 4 || [llength $check] != 1 || [llength $free] != 1} {
+  error "expected four payload, one check-bit and one free-list macro, found [llength $payload], [llength $check], [llength $free]"
+}
+lassign [size_of [lindex $payload 0]] payload_width payload_height
+lassign [size_of $check] check_width check_height
+lassign [size_of $free] free_width free_height
+
+# bank outline
+# The payload macros stand in two facing pairs, each pair across a logic channel
+# that reaches both pin edges. The check-bit macro tops the west column and the
+# free-list macro the column nearest the pin corner. A band of rows runs above
+# the tallest column, because the M5 straps over a column join the rest of the
+# grid only through rails. Width follows from the start utilization.
+set utilization [expr {$::env(CORE_UTILIZATION) / 100.0}]
+set channel $::env(MACRO_CHANNEL)
+set margin $::env(CORE_MARGIN)
+set halo $::env(MACRO_HALO)
+set row_height 0.270
+set site_width 0.054
+set column_height [expr {$payload_height + max($check_height, $free_height)}]
+set core_height [expr {$column_height + $halo + $::env(NORTH_BAND)}]
+set core_height [expr {ceil($core_height / $row_height) * $row_height}]
+set macro_span [expr {4 * $payload_width + 2 * $channel}]
+set core_width [expr {($cell_area + $macro_area) / $utilization / $core_height}]
+set core_width [expr {max($core_width, $macro_span + $channel)}]
+set core_width [expr {ceil($core_width / $site_width) * $site_width}]
+set die_width [expr {$core_width + 2 * $margin}]
+set die_height [expr {$core_height + 2 * $margin}]
+
+initialize_floorplan -site $::env(PLACE_SITE) \
+  -die_area [list 0 0 $die_width $die_height] \
+  -core_area [list $margin $margin [expr {$margin + $core_width}] [expr {$margin + $core_height}]]
+source $::env(MAKE_TRACKS)
+
+# macro columns
+set x0 $margin
+set y0 $margin
+set x1 [expr {$x0 + $payload_width + $channel}]
+set x2 [expr {$x1 + $payload_width}]
+set x3 [expr {$x2 + $payload_width + $channel}]
+place_macro -macro_name [lindex $payload 0] -location [list $x0 $y0] -orientation MY
+place_macro -macro_name $check -location [list $x0 [expr {$y0 + $payload_height}]] -orientation MY
+place_macro -macro_name [lindex $payload 1] -location [list $x1 $y0] -orientation R0
+place_macro -macro_name [lindex $payload 2] -location [list $x2 $y0] -orientation MY
+place_macro -macro_name [lindex $payload 3] -location [list $x3 $y0] -orientation R0
+place_macro -macro_name $free -location [list $x3 [expr {$y0 + $payload_height}]] -orientation R0
+
+# rows, keep-outs and taps
+tapcell -distance 25 \
+  -tapcell_master $::env(TAP_CELL_NAME) \
+  -endcap_master $::env(TAP_CELL_NAME) \
+  -halo_width_x $halo \
+  -halo_width_y $halo
+
+place_corner_pins $::env(PIN_CORNER)
+
+set report [open $::env(LEVEL_DIR)/floorplan/floorplan.txt w]
+puts $report [format "die %.3f x %.3f um, core %.3f x %.3f um" $die_width $die_height $core_width $core_height]
+puts $report [format "cells %.1f um2 (flip-flops as scan flip-flops), macros %.1f um2" $cell_area $macro_area]
+puts $report [format "start utilization %.1f%%" [expr {100.0 * ($cell_area + $macro_area) / ($core_width * $core_height)}]]
+close $report
+
+write_db $::env(LEVEL_DIR)/floorplan/2_1_floorplan.odb
