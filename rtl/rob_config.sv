@@ -29,6 +29,8 @@ module rob_config
   output logic [7:0] abort_tag,
 
   output logic release_valid,
+  input  logic beat_taken,
+  input  logic beat_decided,
   output logic [7:0] release_tag,
 
   output logic inject_valid,
@@ -180,11 +182,31 @@ module rob_config
   assign abort_tag = head.addr[7:0];
   assign status_tag = head.addr[7:0];
 
+  // A release waits until every beat taken on rsp_ before it has been decided
+  // by the tracker. Otherwise a late beat of the aborted read, still in the
+  // skid buffer, could meet the next grant of the tag and be accepted.
+  logic [4:0] beats_in_flight;
+  logic [4:0] beats_in_flight_next;
+  logic [4:0] release_drain;
+  logic release_counting;
+
+  assign beats_in_flight_next = beats_in_flight + {4'd0, beat_taken} - {4'd0, beat_decided};
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      beats_in_flight <= 5'd0;
+    end else begin
+      beats_in_flight <= beats_in_flight_next;
+    end
+  end
+
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       step_done <= 1'b0;
       release_valid <= 1'b0;
       inject_valid <= 1'b0;
+      release_counting <= 1'b0;
+      release_drain <= 5'd0;
     end else begin
       release_valid <= 1'b0;
       inject_valid <= 1'b0;
@@ -193,6 +215,17 @@ module rob_config
       end else if (head_valid && needs_step && !step_done) begin
         if (abort_write) begin
           step_done <= abort_ready;
+        end else if (release_write && !release_counting) begin
+          release_counting <= 1'b1;
+          release_drain <= beats_in_flight_next;
+        end else if (release_write) begin
+          if (release_drain == 5'd0) begin
+            release_counting <= 1'b0;
+            step_done <= 1'b1;
+            release_valid <= 1'b1;
+          end else begin
+            release_drain <= release_drain - {4'd0, beat_decided};
+          end
         end else begin
           step_done <= 1'b1;
           release_valid <= release_write;

@@ -21,7 +21,8 @@ module rob_ingress
   input  logic beat_ready,
   output logic [7:0] beat_tag,
   output logic [11:0] beat_offset,
-  output logic [CODE_BITS-1:0] beat_code
+  output logic [CODE_BITS-1:0] beat_code,
+  output logic beat_taken
 );
 
   typedef struct packed {
@@ -67,6 +68,14 @@ module rob_ingress
   logic [CODE_BITS-1:0] code_flip;
 
   assign rsp_take = rsp_valid & rsp_ready;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      beat_taken <= 1'b0;
+    end else begin
+      beat_taken <= rsp_take;
+    end
+  end
 
   // error injection arm
   always_ff @(posedge clk) begin

@@ -162,6 +162,8 @@ module rob_top
   // beat path
   logic beat_valid;
   logic beat_ready;
+  logic beat_taken;
+  logic beat_decided;
   logic [7:0] beat_tag;
   logic [11:0] beat_offset;
   logic [575:0] beat_code;
@@ -213,6 +215,8 @@ module rob_top
     .abort_tag(abort_tag),
     .release_valid(release_valid),
     .release_tag(release_tag),
+    .beat_taken(beat_taken),
+    .beat_decided(beat_decided),
     .inject_valid(inject_valid),
     .inject_word(inject_word),
     .inject_bit(inject_bit),
@@ -298,7 +302,8 @@ module rob_top
     .beat_ready(beat_ready),
     .beat_tag(beat_tag),
     .beat_offset(beat_offset),
-    .beat_code(beat_code)
+    .beat_code(beat_code),
+    .beat_taken(beat_taken)
   );
 
   rob_tracker u_tracker (
@@ -337,7 +342,8 @@ module rob_top
     .wr_issue(wr_issue),
     .shadow_full(shadow_full),
     .read_bank(read_bank),
-    .drop_pulse(drop_pulse)
+    .drop_pulse(drop_pulse),
+    .beat_decided(beat_decided)
   );
 
   rob_order u_order (

@@ -46,7 +46,8 @@ module rob_tracker
   input  logic [3:0] shadow_full,
   input  logic [3:0] read_bank,
 
-  output logic drop_pulse
+  output logic drop_pulse,
+  output logic beat_decided
 );
 
   typedef struct packed {
@@ -415,6 +416,7 @@ module rob_tracker
       abort_close_valid <= 1'b0;
       abort_ready <= 1'b0;
       drop_pulse <= 1'b0;
+      beat_decided <= 1'b0;
       previous_started <= 1'b0;
       previous_closed <= 1'b0;
     end else begin
@@ -423,6 +425,7 @@ module rob_tracker
       abort_close_valid <= abort_first & abort_live;
       abort_ready <= abort_first;
       drop_pulse <= beat_drop;
+      beat_decided <= beat_drop | (beat_op & write_go);
       previous_started <= started_valid;
       previous_closed <= done_valid | abort_close_valid;
     end

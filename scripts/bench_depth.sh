@@ -9,4 +9,4 @@ verilator --binary --timing -j 4 -Wno-fatal -Irtl +define+ROB_STAGE_DEPTH="$dept
   --top-module rob_tb -Mdir "$out/obj" tb/models/*.v "${files[@]}" >"$out/build.log" 2>&1 \
   || { tail -n 20 "$out/build.log"; exit 1; }
 "$out/obj/Vrob_tb" +test=workload +period_ns=1 | tee "$out/run.log" | grep -E 'FIGURE|BENCH'
-tail -n 1 "$out/run.log" | grep -q '^BENCH PASS'
+grep -v "^- " "$out/run.log" | tail -n 1 | grep -q "^BENCH PASS"

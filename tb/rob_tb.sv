@@ -223,6 +223,7 @@ module rob_tb;
   // tags and reads
   int tag_state[256];
   int tag_serial[256];
+  int tag_previous_serial[256];
   int tag_qp[256];
   int tag_len[256];
   int tag_cells[256];
@@ -521,6 +522,7 @@ module rob_tb;
   function automatic void grant_read(int tag, int qp, int length);
     tag_state[tag] = TAG_LIVE;
     tag_used[tag] = 1'b1;
+    tag_previous_serial[tag] = tag_serial[tag];
     tag_serial[tag] = read_serial;
     read_serial++;
     tag_qp[tag] = qp;
@@ -826,7 +828,14 @@ module rob_tb;
         expected_corrected++;
       end
     end else if (dlv_error || dlv_data != expected) begin
-      fail($sformatf("%s: data %0s, dlv_error %0d", what, dlv_data == expected ? "right" : "wrong", dlv_error));
+      string note;
+      note = "";
+      for (int salt = 2; salt <= 3; salt++) begin
+        if (dlv_data == beat_data(tag_previous_serial[t], k, salt)) begin
+          note = ", it is a late beat of the previous read of the tag";
+        end
+      end
+      fail($sformatf("%s: data %0s, dlv_error %0d%s", what, dlv_data == expected ? "right" : "wrong", dlv_error, note));
     end
 
     tag_delivered[t]++;
@@ -1202,7 +1211,7 @@ module rob_tb;
     beat_t beat;
     beat.tag = tag;
     beat.offset = offset;
-    beat.serial = tag_state[tag] == TAG_LIVE ? tag_serial[tag] : 0;
+    beat.serial = tag_state[tag] != TAG_FREE ? tag_serial[tag] : 0;
     beat.salt = salt;
     beat_queue.push_back(beat);
   endfunction
@@ -1540,9 +1549,51 @@ module rob_tb;
     quiesce();
   endtask
 
+  // cells of a picked read still count against its QP until they are read out
+  task automatic held_threshold();
+    int status;
+    int tag;
+    int first;
+    int value;
+    for (int i = 0; i < 10; i++) begin
+      config_write(ADDR_ALPHA + 110 + i, 4);
+      read_request(110 + i, i < 9 ? 4096 : 3072, status, tag);
+    end
+    config_write(ADDR_ALPHA + 120, 0);
+    read_request(120, 4096, status, first);
+    if (status != GRANT) begin
+      fail($sformatf("held threshold: first read status %0d", status));
+      return;
+    end
+    dlv_ready_pct = 0;
+    complete_read(first);
+    wait_cycles(150);
+    config_read(ADDR_ALPHA + 120, value);
+    if (value[26:8] != 0) begin
+      fail($sformatf("held threshold: QP_ALPHA reads 'h%0h with its only read picked", value));
+    end
+    read_request(120, 4096, status, tag);
+    if (status != DEFER_THRESHOLD) begin
+      fail($sformatf("held threshold: read of a QP whose picked read is not read out gets status %0d", status));
+    end
+    dlv_ready_pct = 100;
+    quiesce();
+    read_request(120, 4096, status, tag);
+    if (status != GRANT) begin
+      fail($sformatf("held threshold: read after delivery gets status %0d", status));
+    end
+    for (int t = 0; t < 256; t++) begin
+      if (tag_state[t] == TAG_LIVE) begin
+        complete_read(t);
+      end
+    end
+    quiesce();
+  endtask
+
   task automatic test_admit();
     run_steps("admit");
     arm();
+    held_threshold();
     admission_burst();
     unlink_sweep();
     final_checks();
@@ -1590,6 +1641,7 @@ module rob_tb;
     int first;
     int second;
     int reuse;
+    int waiting;
     int id;
     for (int delay = 0; delay < 4; delay++) begin
       read_request(80, 128, status, held);
@@ -1597,10 +1649,12 @@ module rob_tb;
       quiesce();
       read_request(81, 4096, status, first);
       read_request(82, 4096, status, second);
+      read_request(84, 128, status, waiting);
       void'(send_request(KIND_WRITE, 0, 0, ADDR_ABORT + first, 0));
       id = send_request(KIND_WRITE, 0, 0, ADDR_ABORT + second, 0);
       wait_result(id);
       wait_cycles(delay);
+      send_beat(waiting, 0, 0);
       send_beat(held, 0, 2);
       send_beat(held, 64, 2);
       while (beat_queue.size() > 0 || (rsp_valid && !rsp_ready)) begin
@@ -1614,6 +1668,7 @@ module rob_tb;
       end
       quiesce();
       complete_read(reuse);
+      complete_read(waiting);
       quiesce();
       config_write(ADDR_RELEASE + first, 0);
       config_write(ADDR_RELEASE + second, 0);
