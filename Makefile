@@ -1,11 +1,18 @@
 SHELL := /bin/bash
 
-.PHONY: test ci lint cases model rate-depth2 rate-depth3
+.PHONY: test ci bank-early top-early lint cases model rate-depth2 rate-depth3
 
 test: ci
 
+# the function checks of both levels run in the background while the flow steps run
 ci:
-	scripts/ci_steps.sh
+	scripts/ci_steps.sh bank-place bank-check bank-early top-synth top-early
+
+bank-early: bank-place
+	scripts/early.sh signoff/rob_bank.toml build/rob_bank/place/3_place.odb
+
+top-early: top-synth
+	scripts/early.sh signoff/rob_top.toml build/rob_top/synth/1_synth.v
 
 lint:
 	scripts/lint.sh designs/rob_bank.json
@@ -26,3 +33,4 @@ rate-depth3:
 	scripts/bench_depth.sh 3
 
 -include flow/flow.mk
+-include flow/top.mk

@@ -23,6 +23,11 @@ set memories [get_lib_cells */fakeregfile_128x64]
 set_timing_derate -cell_delay -early 0.90 $memories
 set_timing_derate -cell_delay -late 1.10 $memories
 
+# the bank model is written from one corner of the placed bank, so it is treated like the typical-only memories
+set banks [get_lib_cells */rob_bank]
+set_timing_derate -cell_delay -early 0.90 $banks
+set_timing_derate -cell_delay -late 1.10 $banks
+
 # port budgets, counted from the mean clock arrival at the port registers
 source /opt/signoff/sdc.tcl
 set outside [at_mean_arrival clk]

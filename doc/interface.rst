@@ -507,6 +507,15 @@ testbench must accept either.
    * - TAG_RELEASE and delivery of the held read
      - Free. The tag returns to the pool after the later of the two, that is
        the release write or the transfer of the read's last beat on ``dlv_``.
+   * - TAG_RELEASE and beats of the tag taken before it
+     - Ordered. The release takes effect only after every beat transferred
+       on ``rsp_`` before the release request has been accepted or dropped,
+       so a late beat of the aborted read is dropped even when the tag is
+       granted again at once.
+   * - TAG_RELEASE and reads requested before it
+     - Free. A read requested before the release may be granted the
+       released tag when the release takes effect before that read is
+       decided.
    * - TAG_ABORT and TAG_RELEASE of one tag
      - Ordered in request order. A release before the abort has no effect, so
        the tag stays held.

@@ -30,11 +30,14 @@ bank-place: $(BUILD_DIR)/rob_bank/place/3_place.odb
 top-synth: $(BUILD_DIR)/rob_top/synth/1_synth.v
 
 # synthesis at the slow corner
+# The netlist is copied only when it changed, so that an edit elsewhere in the
+# RTL does not start the later stages again.
 $(BUILD_DIR)/%/synth/1_synth.v: $(FLOW_DIR)/%/config.mk $(PROJECT_DIR)/constraints/%_func.sdc $(RTL_SOURCES)
 	$(call orfs,$*) synth
 	mkdir -p $(dir $@)
 	cp $(BUILD_DIR)/$*/orfs/reports/asap7/$*/base/synth_stat.txt $(dir $@)
-	cp $(BUILD_DIR)/$*/orfs/results/asap7/$*/base/1_2_yosys.v $@
+	cmp -s $(BUILD_DIR)/$*/orfs/results/asap7/$*/base/1_2_yosys.v $@ || \
+	  cp $(BUILD_DIR)/$*/orfs/results/asap7/$*/base/1_2_yosys.v $@
 
 # bank floorplan, scan, power grid and placement
 $(BUILD_DIR)/rob_bank/floorplan/2_1_floorplan.odb: $(BUILD_DIR)/rob_bank/synth/1_synth.v $(FLOW_DIR)/scripts/bank_floorplan.tcl

@@ -53,12 +53,12 @@ finished() {
   [ "$rc" -eq 0 ] && verdict "$log"
 }
 
-step top_function finished build/ci/top_function.log "$top_pid"
-step bank_function finished build/ci/bank_function.log "$bank_pid"
-
 for extra in "$@"; do
   step "$extra" make "$extra"
 done
+
+step top_function finished build/ci/top_function.log "$top_pid"
+step bank_function finished build/ci/bank_function.log "$bank_pid"
 
 if [ "$failed" -gt 0 ]; then
   echo "failed steps: ${names[*]}"

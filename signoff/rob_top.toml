@@ -41,3 +41,28 @@ scheme = "synchroniser"
 from = ["rst_n"]
 modes = ["func"]
 reason = "the reset input is asynchronous to clk and passes rob_reset_sync"
+
+# the hardened bank, by its abstract and slow-corner model from the placed bank
+[[macro]]
+name = "rob_bank"
+lef = "build/rob_bank/views/rob_bank.lef"
+lib = "build/rob_bank/views/rob_bank_ss.lib"
+model = ["rtl/rob_bank.sv"]
+
+# drivers and loads of every port; scan ports take half the period in func,
+# and in shift the functional budgets stand unchanged against the slower clock
+[[timing.port]]
+name = "*"
+modes = ["func"]
+input_ns = [0.0, 0.5]
+output_ns = [0.0, 0.5]
+driver = "BUFx4_ASAP7_75t_R"
+load_ff = 4
+
+[[timing.port]]
+name = "*"
+modes = ["shift"]
+input_ns = [0.0, 0.4]
+output_ns = [0.0, 0.4]
+driver = "BUFx4_ASAP7_75t_R"
+load_ff = 4

@@ -34,6 +34,7 @@ export VERILOG_FILES = $(addprefix $(PROJECT_DIR)/rtl/,$(RTL_FILES))
 export VERILOG_INCLUDE_DIRS = $(PROJECT_DIR)/rtl
 export SYNTH_HDL_FRONTEND = slang
 export SYNTH_BLACKBOXES = rob_bank
+export SYNTH_CANONICALIZE_TCL = $(PROJECT_DIR)/flow/scripts/top_synth_canonicalize.tcl
 export SDC_FILE = $(PROJECT_DIR)/constraints/rob_top_func.sdc
 export ABC_CLOCK_PERIOD_IN_PS = 1000
 export CORNER = WC
@@ -68,10 +69,10 @@ export ADDITIONAL_LIBS = $(foreach macro,$(MACROS) $(BANK_MACROS),$(PLATFORM_DIR
 # floorplan
 # Bank channels and the wide bus spans follow the specification's floorplan.
 export BANK_CHANNEL = 12
-export CORE_MARGIN = 1.08
-export MACRO_HALO = 2
-export RSP_SPAN = 70
-export DLV_SPAN = 70
+export MACRO_HALO = 1
+export REGFILE_CHANNEL = 16
+export BUS_PIN_TRACKS = 2
+export INNER_PIN_TRACKS = 4
 export MIN_ROUTING_LAYER = M2
 export MAX_ROUTING_LAYER = M7
 export SCAN_CHAINS = 8
@@ -81,4 +82,4 @@ export BANK_SCAN_CHAINS = 2
 export MESH_PITCH = 20
 
 # placement
-export PLACE_DENSITY = 0.60
+export PLACE_DENSITY = 0.85

@@ -1,0 +1,247 @@
+source $::env(FLOW_SCRIPTS)/libraries.tcl
+source $::env(FLOW_SCRIPTS)/top_pins.tcl
+read_liberty $::env(BANK_LIB)
+read_lef $::env(TECH_LEF)
+read_lef $::env(SC_LEF)
+foreach lef $::env(ADDITIONAL_LEFS) {
+  read_lef $lef
+}
+read_verilog $::env(LEVEL_DIR)/synth/1_synth.v
+link_design $::env(DESIGN_NAME)
+read_sdc $::env(SDC_FILE)
+
+set block [ord::get_db_block]
+set db [ord::get_db]
+set dbu [[ord::get_db_tech] getDbUnitsPerMicron]
+
+# instances by master
+proc instances_of {master_name} {
+  set found {}
+  foreach inst [[ord::get_db_block] getInsts] {
+    if {[[$inst getMaster] getName] eq $master_name} {
+      lappend found [$inst getName]
+    }
+  }
+  return [lsort -dictionary $found]
+}
+proc size_of {name} {
+  set master [[[ord::get_db_block] findInst $name] getMaster]
+  set dbu [[ord::get_db_tech] getDbUnitsPerMicron]
+  return [list [expr {[$master getWidth] / double($dbu)}] [expr {[$master getHeight] / double($dbu)}]]
+}
+set banks [instances_of rob_bank]
+if {$banks ne {u_bank0 u_bank1 u_bank2 u_bank3}} {
+  error "expected rob_bank instances u_bank0 to u_bank3, found $banks"
+}
+set register_files [instances_of fakeregfile_128x64]
+if {[llength $register_files] != 5} {
+  error "expected five fakeregfile_128x64 instances, found [llength $register_files]"
+}
+
+# standard-cell area, with every flip-flop counted as the scan flip-flop that replaces it
+set cell_area 0.0
+set cell_count 0
+set flop_count 0
+foreach inst [$block getInsts] {
+  set master [$inst getMaster]
+  if {[$master isBlock]} {
+    continue
+  }
+  if {[regexp {^DFFHQNx(\d)_ASAP7_75t_(\w+)$} [$master getName] -> drive vt]} {
+    set master [$db findMaster SDFHx${drive}_ASAP7_75t_$vt]
+    incr flop_count
+  }
+  set cell_area [expr {$cell_area + [$master getWidth] * [$master getHeight] / double($dbu * $dbu)}]
+  incr cell_count
+}
+
+# outline
+# The L is a rectangle W x H whose northeast quarter, the notch, holds no rows,
+# no placement and no routing. The width is rounded up to an even number of
+# sites and the height to an even number of rows, so that the notch corner
+# lies on the placement grid.
+lassign [size_of u_bank0] bank_width bank_height
+set halo $::env(MACRO_HALO)
+set site_width 0.054
+set row_height 0.270
+
+# The channels are rounded down to whole sites and rows, so that the rows
+# between the banks end on the site grid.
+set channel_x [expr {floor($::env(BANK_CHANNEL) / $site_width) * $site_width}]
+set channel_y [expr {floor($::env(BANK_CHANNEL) / $row_height) * $row_height}]
+set width [expr {2 * $bank_width + $channel_x}]
+set height [expr {3 * $bank_height + 2 * $channel_y}]
+set width [expr {2 * ceil($width / $site_width / 2 - 1e-6) * $site_width}]
+set height [expr {2 * ceil($height / $row_height / 2 - 1e-6) * $row_height}]
+set notch_x [expr {$width / 2}]
+set notch_y [expr {$height / 2}]
+
+initialize_floorplan -site $::env(PLACE_SITE) \
+  -die_area [list 0 0 $width $height] \
+  -core_area [list 0 0 $width $height]
+source $::env(MAKE_TRACKS)
+
+# rows stop at the notch
+# The rows on the south and north die edges are removed, because rail vias on
+# the die edge are dropped and leave their outer rail open.
+set notch_x_dbu [expr {round($notch_x * $dbu)}]
+set notch_y_dbu [expr {round($notch_y * $dbu)}]
+set height_dbu [expr {round($height * $dbu)}]
+foreach row [$block getRows] {
+  set box [$row getBBox]
+  if {[$box yMin] == 0 || [$box yMax] == $height_dbu} {
+    odb::dbRow_destroy $row
+    continue
+  }
+  if {[$box yMax] <= $notch_y_dbu} {
+    continue
+  }
+  set site [$row getSite]
+  set sites [expr {($notch_x_dbu - [$box xMin]) / [$site getWidth]}]
+  lassign [$row getOrigin] origin_x origin_y
+  set name [$row getName]
+  set orient [$row getOrient]
+  set direction [$row getDirection]
+  set spacing [$row getSpacing]
+  odb::dbRow_destroy $row
+  odb::dbRow_create $block $name $site $origin_x $origin_y $orient $direction $sites $spacing
+}
+
+# notch blockages
+# The routing obstruction starts half a row above the notch edge, so that the
+# supply rail on the edge, which the rows below share, stays whole.
+set width_dbu [expr {round($width * $dbu)}]
+odb::dbBlockage_create $block $notch_x_dbu $notch_y_dbu $width_dbu $height_dbu
+set obstruction_y [expr {$notch_y_dbu + round($row_height * $dbu / 2)}]
+foreach layer [[ord::get_db_tech] getLayers] {
+  if {[$layer getType] eq "ROUTING"} {
+    odb::dbObstruction_create $block $layer $notch_x_dbu $obstruction_y $width_dbu $height_dbu
+  }
+}
+
+# banks
+# u_bank0 keeps its pin corner at the hub. u_bank1 and u_bank2 are mirrored
+# about the x axis and u_bank3 about the y axis, which turns every pin corner
+# toward the hub.
+# Macros are placed through the database, because place_macro moves them off
+# the site grid to align their pins with the top's tracks.
+proc place_fixed {name x y orient} {
+  set dbu [[ord::get_db_tech] getDbUnitsPerMicron]
+  set inst [[ord::get_db_block] findInst $name]
+  $inst setOrient $orient
+  $inst setLocation [expr {round($x * $dbu)}] [expr {round($y * $dbu)}]
+  $inst setPlacementStatus FIRM
+}
+set pitch_y [expr {$bank_height + $channel_y}]
+place_fixed u_bank0 0 0 R0
+place_fixed u_bank1 0 $pitch_y MX
+place_fixed u_bank2 0 [expr {2 * $pitch_y}] MX
+place_fixed u_bank3 [expr {$bank_width + $channel_x}] 0 MY
+
+# register files
+# They stand unturned in the top region below the notch, with their pin edges
+# west: the occupancy and tag link files of admission nearest the inner
+# corner, the tag record and arrival files of the tracker next, and the cell
+# link file of delivery last.
+proc find_register_file {names role} {
+  foreach name $names {
+    if {[string match *${role}* $name]} {
+      return $name
+    }
+  }
+  error "no register file for $role"
+}
+lassign [size_of [lindex $register_files 0]] file_width file_height
+set file_channel $::env(REGFILE_CHANNEL)
+set column_pitch [expr {$file_width + $file_channel}]
+set north_y [expr {floor(($notch_y - $halo - $file_height) / $row_height) * $row_height}]
+set south_y [expr {floor(($north_y - 2 * $halo - $file_height) / $row_height) * $row_height}]
+set column_x [expr {round(($notch_x + $file_channel) / $site_width) * $site_width}]
+set file_plan [list \
+  u_qp_ram        0 $north_y \
+  u_tag_link_ram  0 $south_y \
+  u_tag_rec_ram   1 $north_y \
+  u_arrival_ram   1 $south_y \
+  u_cell_link_ram 2 $north_y]
+foreach {role column y} $file_plan {
+  set x [expr {round(($column_x + $column * $column_pitch) / $site_width) * $site_width}]
+  place_fixed [find_register_file $register_files $role] $x $y R0
+}
+
+# rows, keep-outs and taps
+# Rows reach within one site of the banks, because a keep-out on both sides of
+# a 12 um channel would take a sixth of it. Only the register files get a
+# keep-out, for the escape of their M4 pins.
+tapcell -distance 25 \
+  -tapcell_master $::env(TAP_CELL_NAME) \
+  -endcap_master $::env(TAP_CELL_NAME) \
+  -halo_width_x $site_width \
+  -halo_width_y 0
+set halo_dbu [expr {round($halo * $dbu)}]
+foreach name $register_files {
+  set box [[$block findInst $name] getBBox]
+  odb::dbBlockage_create $block [expr {[$box xMin] - $halo_dbu}] [expr {[$box yMin] - $halo_dbu}] \
+    [expr {[$box xMax] + $halo_dbu}] [expr {[$box yMax] + $halo_dbu}]
+}
+
+# wide buses
+# The response and delivery buses are spread two tracks apart over the edge
+# beside the channel that they serve, centred on it, and run over u_bank0 in
+# top wiring.
+set hub_y [expr {$bank_height + $channel_y / 2.0}]
+set hub_x [expr {$bank_width + $channel_x / 2.0}]
+set response [ports_with_prefix rsp_]
+set step [expr {$::env(BUS_PIN_TRACKS) * [track_pitch M6]}]
+set start [expr {$hub_y - $step * ([llength $response] - 1) / 2.0}]
+place_pin_row $response M6 vertical $start $step 0 1
+set response_span [list $start [expr {$start + $step * ([llength $response] - 1)}]]
+set delivery [ports_with_prefix dlv_]
+set step [expr {$::env(BUS_PIN_TRACKS) * [track_pitch M7]}]
+set start [expr {$hub_x - $step * ([llength $delivery] - 1) / 2.0}]
+place_pin_row $delivery M7 horizontal $start $step 0 1
+set delivery_span [list $start [expr {$start + $step * ([llength $delivery] - 1)}]]
+
+# clock, request and grant at the inner corner
+# The clock takes the point of the inner edges nearest the hub. Requests run
+# east along the notch's south edge and grants north along its west edge.
+set step [expr {$::env(INNER_PIN_TRACKS) * [track_pitch M7]}]
+place_pin_row clk M7 horizontal [expr {$notch_x + $step}] $step $notch_y -1
+place_pin_row [ports_with_prefix req_] M7 horizontal [expr {$notch_x + 2 * $step}] $step $notch_y -1
+set step [expr {$::env(INNER_PIN_TRACKS) * [track_pitch M6]}]
+place_pin_row [ports_with_prefix gnt_] M6 vertical [expr {$notch_y + $step}] $step $notch_x -1
+
+# scan and reset on the outer edges, clear of the buses
+lassign $response_span response_low response_high
+lassign $delivery_span delivery_low delivery_high
+place_pins -hor_layers M6 -ver_layers M7 -corner_avoidance 2.0 \
+  -exclude left:[expr {$response_low - 2}]-[expr {$response_high + 2}] \
+  -exclude bottom:[expr {$delivery_low - 2}]-[expr {$delivery_high + 2}] \
+  -exclude top:[expr {$notch_x - 2}]-$width \
+  -exclude right:[expr {$notch_y - 2}]-$height
+
+set report [open $::env(LEVEL_DIR)/floorplan/floorplan.txt w]
+puts $report [format "bank %.3f x %.3f um, channels %.3f um (x) and %.3f um (y)" $bank_width $bank_height $channel_x $channel_y]
+puts $report [format "outline W x H %.3f x %.3f um, notch from (%.3f, %.3f)" $width $height $notch_x $notch_y]
+set l_area [expr {0.75 * $width * $height}]
+set bank_area [expr {4 * $bank_width * $bank_height}]
+set file_area [expr {5 * $file_width * $file_height}]
+puts $report [format "area of the L %.1f um2, banks %.1f um2, register files %.1f um2" $l_area $bank_area $file_area]
+puts $report [format "top cells %d, flip-flops %d, cell area %.1f um2 (flip-flops as scan flip-flops)" $cell_count $flop_count $cell_area]
+puts $report [format "top utilization %.1f%% of the L outside the banks" [expr {100.0 * ($cell_area + $file_area) / ($l_area - $bank_area)}]]
+set row_area 0.0
+foreach row [$block getRows] {
+  set box [$row getBBox]
+  set row_area [expr {$row_area + [$box dx] * [$box dy] / double($dbu * $dbu)}]
+}
+puts $report [format "row area %.1f um2, cells over rows %.1f%%" $row_area [expr {100.0 * $cell_area / $row_area}]]
+puts $report [format "rsp_ pins %d, y %.3f to %.3f um; dlv_ pins %d, x %.3f to %.3f um" \
+  [llength $response] {*}$response_span [llength $delivery] {*}$delivery_span]
+foreach name [concat $banks $register_files] {
+  set box [[$block findInst $name] getBBox]
+  puts $report [format "%-32s %-4s (%.3f, %.3f) to (%.3f, %.3f)" $name [[$block findInst $name] getOrient] \
+    [expr {[$box xMin] / double($dbu)}] [expr {[$box yMin] / double($dbu)}] \
+    [expr {[$box xMax] / double($dbu)}] [expr {[$box yMax] / double($dbu)}]]
+}
+close $report
+
+write_db $::env(LEVEL_DIR)/floorplan/2_1_floorplan.odb
