@@ -58,7 +58,10 @@
       "+test=ecc",
       "+test=backpressure",
       "+test=banks",
-      "+test=reset"
+      "+test=reset",
+      "+test=tags",
+      "+test=queue",
+      "+test=staging"
     ]
   },
   "spec": "doc/specification.rst",
@@ -67,7 +70,8 @@
     "fakeregfile_128x64",
     "fakeram_256x128",
     "fakeram_256x64",
-    "fakeregfile_64x64"
+    "fakeregfile_64x64",
+    "rob_bank"
   ],
   "platform": "asap7",
   "flow": {
