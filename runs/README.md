@@ -1,6 +1,11 @@
 # Runs
 
-| Run | Level | Stage reached | WNS | TNS | Hold | Overflow | DRC | Area | Commit |
-|---|---|---|---|---|---|---|---|---|---|
+Each run is made by `make ci` on a clean checkout of the commit named. Timing is
+from OpenROAD at the SS corner in mode `func` with ideal clocks and wires
+estimated from placement. The SRAM views are typical only, so every figure
+that rests on them is an estimate.
 
-No flow run has been made yet.
+| Run | Level | Commit | Stage reached | WNS | TNS | Hold | Overflow | DRC | Area |
+|---|---|---|---|---|---|---|---|---|---|
+| [bank_place_1](bank_place_1.rst) | rob_bank | 2511a47 | global placement | +109.0 ps | 0 | +10.7 ps | not routed | not run | 8,523 um2 placed, die 117.072 x 135.810 um |
+| [top_synth_1](top_synth_1.rst) | rob_top | 2511a47 | synthesis | not timed | not timed | not timed | not routed | not run | 10,397 um2 (cells and register files) |
