@@ -145,6 +145,26 @@ testbench.
        reads (two delivery slots). For one or two cycles a read may count
        twice, which can only defer.
      - ``test=admit``
+   * - DR-15
+     - A tag is aborted while late beats of its read wait in the ingress skid
+       buffer behind the abort fill. The transport engine releases the tag
+       after those beats were transferred, the release and the next grant of
+       the tag overtake them, and they are accepted as the new read's first
+       beats with ``dlv_error`` 0.
+     - high
+     - A release takes effect only after every beat transferred before the
+       release request has been accepted or dropped.
+     - ``test=abort`` (late beats held behind a fill, then release and
+       reuse)
+   * - DR-16
+     - The transport engine aborts a tag after sending its last beat. The
+       beat completes the read, the tag is delivered and granted to a read
+       requested ahead of the abort, and the abort then closes and poisons
+       that new read.
+     - medium
+     - The interface requires the engine to abort only a read whose last
+       beat it has not sent, and to send no beat of the tag after the abort.
+     - Message model (``make model``)
 
 The budget review also found the admission loop at about 965 ps when built in
 series. The five alpha thresholds are therefore formed ahead of the late QP

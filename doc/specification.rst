@@ -378,7 +378,12 @@ operation is handed over, so its effect comes before its response.
 * TAG_ABORT write: ``abort_valid`` is held until the tracker answers with
   ``abort_ready``, which it does once the tag is closed (or found not
   open). A beat transferred on ``rsp_`` after the ACK is therefore dropped.
-* TAG_RELEASE write: one pulse of ``release_valid`` to ``rob_order``.
+* TAG_RELEASE write: ``rob_config`` first waits until every beat
+  transferred on ``rsp_`` before the release has been accepted or dropped
+  by the tracker, and then sends one pulse of ``release_valid`` to
+  ``rob_order``. It counts the beats in flight from a registered pulse of
+  ``rob_ingress`` for each beat transferred (``beat_taken``) and one of the
+  tracker for each beat decided (``beat_decided``).
 * INJECT write: one pulse of ``inject_valid`` to ``rob_ingress``.
 * A configuration read of any register but QP_ALPHA waits one cycle, so that
   the registered tag status of the addressed tag is valid, and then takes
@@ -395,7 +400,7 @@ reset, a cleared bit does not set again before the next reset.
 Admission
 ---------
 
-Admission decides every read in one cycle of the QP pipeline (stage 2, see
+Admission decides each read in one cycle of the QP pipeline (stage 2, see
 `QP pipeline`_). The request ``len`` gives n = ceil(len / 64). The QP word
 gives the occupancy ``occ`` and the alpha code ``c``. ``F`` is the free cell
 count (11 bits, 1024 after reset) and ``F_b`` the free count of bank b
@@ -500,7 +505,7 @@ threshold until it drains.
 QP pipeline
 -----------
 
-The QP pipeline in ``rob_admit`` serializes every operation on the QP table.
+The QP pipeline in ``rob_admit`` serializes the operations on the QP table.
 After reset it first writes the 128 words of ``u_qp_ram`` in 128 cycles
 (code 2, occupancy 0, busy 0 for both QPs of a word). ``init_done`` rises
 after the last word, and ``req_ready`` stays low until then. From then on it
@@ -550,7 +555,7 @@ An unlink of tag t on its QP does the following in stage 2.
   the write.
 
 ALPHA_WRITE writes the code and returns ACK. ALPHA_READ returns ACK with the
-code, busy and occupancy of the forwarded word, so it includes every grant
+code, busy and occupancy of the forwarded word, so it includes the grants
 requested before it. PASS carries the status and data that ``rob_config``
 formed and only keeps the responses in request order. The QP of an
 ALPHA_WRITE or ALPHA_READ is the one in the register address, while
@@ -563,12 +568,12 @@ Grant channel
 ~~~~~~~~~~~~~
 
 Responses leave through a queue of four entries whose first entry is the
-``gnt_`` output register. Every request operation reserves an entry when it
+``gnt_`` output register. Each request operation reserves an entry when it
 enters stage 0 and releases it when its response is transferred on ``gnt_``.
 A request operation is taken only while fewer than four are reserved, so
-``gnt_ready`` low never loses a response. With ``gnt_ready`` high, four
+``gnt_ready`` low loses no response. With ``gnt_ready`` high, four
 entries cover the three cycles from stage 0 to the ``gnt_`` register, so the
-queue never holds back the pipeline. Unlinks produce no response and
+queue does not hold back the pipeline. Unlinks produce no response and
 need no entry.
 
 Response path and tracker
@@ -704,7 +709,7 @@ A tag is ready when it is head and done and not picked. The ready set is a
 register and, while it is offered, searches the ready set for the next
 offer, starting after the offered tag and wrapping around, with the offered
 tag masked out. Picked is set in the cycle in which delivery takes the offer,
-so a read is never picked twice while its unlink passes the pipeline. The
+so a read cannot be picked twice while its unlink passes the pipeline. The
 order between QPs is free. Within a QP, reads are delivered in grant order
 because only the head can be ready, and within a read in offset order.
 
@@ -786,7 +791,7 @@ In the cycle after a beat is transferred on ``dlv_``, ``rob_egress`` returns
 an egress credit, pulses CORRECTED or UNCORRECTABLE as the beat requires, and
 retires the tag when the beat was the last of its read. Assertions check the
 9-cycle latency, that the bank read data arrives exactly when the delayed
-beat information expects it, and that the buffer never overflows.
+beat information expects it, and that the buffer does not overflow.
 
 Abort and release
 -----------------
@@ -799,40 +804,46 @@ record by the same rules as a beat.
 
 * When the tag is open and has cells missing, the tag is closed and marked
   held in the same cycle, and the tracker then writes the poison codeword
-  into every missing cell, one per cycle, starting at the current cell. It
+  into each missing cell, one per cycle, starting at the current cell. It
   takes the cells and writes the chain links like beats, and waits on full
   staging and empty queues like beats. When no beat has arrived, the fill
   starts at the head cell of the tag record. After the last cell the arrival
   record is written with arrived = n, and the tag is done.
 * Otherwise (the tag is free, done or delivered) the abort does nothing.
 
-``abort_ready`` pulses in the cycle after the abort reaches the check
-stage, together with the close event to ``rob_order``. The tracker applies
-that close to every later beat itself, and ``rob_config`` queues the ACK only
-after the pulse. Every beat transferred on ``rsp_`` after the ACK is therefore dropped,
-and a beat accepted before the abort is delivered with its data. The read is
+``abort_ready`` pulses in the cycle after the abort reaches the check stage,
+together with the close event to ``rob_order``. The tracker applies that close
+to later beats itself, and ``rob_config`` queues the ACK only after the pulse.
+Every beat transferred on ``rsp_`` after the ACK is therefore dropped, and a
+beat accepted before the abort is delivered with its data. The read is
 delivered like any other, with ``dlv_error`` set on every poisoned beat.
 
-The transport engine must not send TAG_ABORT for a read whose last beat it
-has already transferred, and it must hold the last beat of a read back from
-the time it sends TAG_ABORT until the ACK. Otherwise the read can complete,
-leave on ``dlv_`` and its tag be granted to a read requested ahead of the
-abort, which the abort then poisons. Under this rule every abort finds its
-tag open, and every release finds its tag held.
+The design relies on the rule of :doc:`interface` that the transport engine
+sends TAG_ABORT only for a read whose last beat it has not sent, and sends no
+beat of that tag after the abort. Otherwise the read can complete, leave on
+``dlv_`` and its tag be granted to a read requested ahead of the abort, which
+the abort then poisons. Under this rule every abort finds its tag open, and
+every release finds its tag held.
 
 A held tag returns to the pool only after both its last beat has been
 transferred on ``dlv_`` and a TAG_RELEASE write has cleared held, in either
 order or in the same cycle. The transport engine sends the release once it
-forwards no more beats of the aborted read, so a late beat can never be taken
+forwards no more beats of the aborted read, so a late beat cannot be taken
 as data of the tag's next read. A release of a tag that is not held has no
 effect, so a release before the abort leaves the tag held.
+
+A release also waits for the beats that are still in the ingress buffers and
+the tracker stages (see `Requests and configuration`_). A late beat of the
+aborted read can wait in the skid entry while the abort fill is written. If
+the release and the next grant of the tag overtook it, the beat would be
+taken as the first beat of the new read with no error.
 
 Bank partition
 --------------
 
 A bank stores 256 cells of 576 bits. Its ports are given in :doc:`interface`.
-Every input is taken into the port register, and every output comes from a
-flip-flop. A read presented in cycle t returns its codeword on ``rd_data``
+All inputs are taken into the port register, and all outputs come from
+flip-flops. A read presented in cycle t returns its codeword on ``rd_data``
 in cycle t + 3.
 
 Cell store
@@ -871,8 +882,8 @@ Each staging entry holds an occupied bit, a live bit, an index and a
 codeword, and its index and codeword are clock gated on its load. A write
 goes into the lowest free entry, and the lowest occupied entry drains. A
 read whose index matches a live entry returns that entry's codeword in place
-of the SRAM data and marks the entry dead. A dead entry never writes the
-SRAMs and never forwards, and it keeps its slot until it drains. Removing it
+of the SRAM data and marks the entry dead. A dead entry neither writes the
+SRAMs nor forwards, and it keeps its slot until it drains. Removing it
 at the read instead would make the top's copy of the occupancy wrong. Since
 a cell is written once between two reads, no two live entries hold one index
 and entries may drain in any order. Two assertions in ``rob_bank`` check
@@ -884,25 +895,25 @@ the output register is loaded with the staged codeword when the read hit an
 entry in cycle 1, and with the SRAM read data otherwise. The entry that was
 hit still holds its codeword in cycle 2, because a slot cannot drain and be
 loaded again before the end of that cycle. The output register is clock
-gated, and the enable of its gate comes from a flip-flop of its own that has
+gated, and the enable of its gate comes from a separate flip-flop that has
 no reset, so that no reset path reaches the latch of the gate.
 
 Staging shadow
 ~~~~~~~~~~~~~~
 
-The top issues every read and write that a bank sees, at a fixed latency, so
+The top issues all reads and writes that a bank sees, at a fixed latency, so
 ``rob_bank_shadow`` keeps an exact copy of each bank's staging occupancy
-without a credit across the boundary. It applies the rule above to the read
-and write that are being loaded into the issue registers in each cycle: a
-read together with a write adds one, a cycle with neither removes one, and
-any other cycle leaves the count. Its ``full`` output is registered and
-shows whether the occupancy after that cycle's issue equals
-``STAGE_DEPTH``. The shadow runs two cycles ahead of the bank's own count,
-which changes when the same read and write reach the bank port register. The tracker holds a write to bank b
-when ``full`` of bank b is set and delivery loads a read of bank b in the
-same cycle. A bank can therefore take a write in every cycle, and a write
-waits only in a cycle in which it meets a read with the bank's staging full.
-``wr_overflow`` never sets in correct operation, and the OVERFLOW register
+without a credit across the boundary. It applies the rule above to the read and
+write that are being loaded into the issue registers in each cycle: a read
+together with a write adds one, a cycle with neither removes one, and any other
+cycle leaves the count. Its ``full`` output is registered and shows whether the
+occupancy after that cycle's issue equals ``STAGE_DEPTH``. The shadow runs two
+cycles ahead of the bank's own count, which changes when the same read and
+write reach the bank port register. The tracker holds a write to bank b when
+``full`` of bank b is set and delivery loads a read of bank b in the same
+cycle. A bank can therefore take a write in every cycle, and a write waits only
+in a cycle in which it meets a read with the bank's staging full.
+``wr_overflow`` does not set in correct operation, and the OVERFLOW register
 reports it as an error of the block.
 
 Free list and free-index queues
@@ -911,10 +922,10 @@ Free list and free-index queues
 ``rob_free_list`` sends the free indices of its bank to the top on
 ``fl_valid`` and ``fl_index``, at most one per cycle and only while it holds a
 credit. After reset it sends the indices 0 to 255 from a fresh-cell counter.
-After that it sends the index of every bank read, in read order, from a FIFO
-kept in ``u_free_ram``. The FIFO has 512 entries, eight to a word. Every read
+After that it sends the index of each bank read, in read order, from a FIFO
+kept in ``u_free_ram``. The FIFO has 512 entries, eight to a word. Each read
 in the port register writes one entry with its byte lane, and a send reads
-one entry. The FIFO never holds more than 256 indices, one for every cell,
+one entry. The FIFO holds at most 256 indices, one for each cell,
 which an assertion checks. An entry is read at the earliest one cycle after
 its write, because a read of a word in the cycle of its write returns the old
 data, and the pointers count only entries written at earlier edges.
@@ -931,7 +942,7 @@ The free list starts with 8 credits, and the queue returns one credit on
 ``fl_credit`` for each index taken out, at most one per cycle, keeping a count
 of the credits it still owes. Two indices can be taken in one cycle. The
 tracker then takes the head and a grant the entry after it. A pop from an
-empty queue is ignored, and the users never ask for one, because the tracker
+empty queue is ignored, and the users do not ask for one, because the tracker
 waits on an empty queue and a grant requires condition 5 of `Admission`_.
 
 Read latency
@@ -971,13 +982,13 @@ empty buffer and ``dlv_ready`` high, has ``dlv_valid`` by cycle 9.
 A credit of the egress buffer is spent in the cycle before cycle 0 and can be
 spent again in cycle 8, so one credit serves one beat in nine cycles, and the
 ``EGRESS_DEPTH`` of 10 keeps one beat per cycle with one cycle to spare.
-Every repeater stage added to the read path lengthens that loop by one cycle,
+Each repeater stage added to the read path lengthens that loop by one cycle,
 so a second added stage needs ``EGRESS_DEPTH`` of 11.
 
 SEC-DED code
 ------------
 
-Every 64-bit word of a beat is protected by a (72,64) Hsiao code with eight
+Each 64-bit word of a beat is protected by a (72,64) Hsiao code with eight
 check bits. Each data bit has an odd-weight column of eight bits: the 56
 columns of weight 3 and eight of weight 5. The columns of the check bits are
 the unit vectors. Check bit j is the XOR of the data bits whose column has bit
@@ -1132,8 +1143,8 @@ Reset
 flip-flops, holds its output low for eight more cycles after the sampled
 release, and registers the result. Two registers in ``rob_top`` then drive
 ``core_rst_n`` to the top units and ``bank_rst_n[b]`` to each bank, in the
-same cycle. ASAP7 scan flip-flops have no asynchronous reset, so every reset
-in the design is synchronous.
+same cycle. ASAP7 scan flip-flops have no asynchronous reset, so all resets
+in the design are synchronous.
 
 .. list-table:: Reset timing, in rising edges of ``clk``
    :header-rows: 1
@@ -1193,11 +1204,11 @@ later grant on its QP has written it, a cell link is written before its cell
 is delivered, and a bank cell before it is read. The free-list FIFO reads
 only entries that it has written.
 
-``CTRL.armed`` is 0 after reset and every read gets DEFER_DISARMED until the
+``CTRL.armed`` is 0 after reset and reads get DEFER_DISARMED until the
 transport engine writes it to 1. The transport engine does so once it
 forwards no beat of a read granted before the reset, because such a beat would
 otherwise be taken as data of a read granted afterwards with the same tag.
-Until then no tag is open, and every beat is dropped and counted.
+Until then no tag is open, and beats are dropped and counted.
 
 Clocking and modes
 ------------------
@@ -1238,7 +1249,11 @@ The block has one clock, ``clk``, and one SDC clock of that name.
      - 450 ps
      - 450 ps
 
-The delays count from the mean clock arrival at the port registers. Every top
+Timing uses 5% on-chip variation. The fakeregfile macros have a typical
+view only, so their cell delays are derated by 10% instead, and timing
+figures of paths through them are estimates.
+
+The delays count from the mean clock arrival at the port registers. Each top
 and bank port is registered at its first or last flip-flop. The bank port
 budgets start at 60% of the period outside the bank and are refined from the
 placed top until one bank abstract meets them at all four instances.
@@ -1259,8 +1274,8 @@ given in :doc:`interface`. The scan ports stand in the RTL at both levels with
 their outputs tied to 0 until the chains are stitched. Shift runs at 100 MHz.
 
 Wide registers with an enable are clocked through ``rob_clock_gate``, an
-ASAP7 integrated clock gate whose test enable is ``scan_en``, so every gated
-flip-flop shifts in mode ``shift``.
+ASAP7 integrated clock gate whose test enable is ``scan_en``, so the gated
+flip-flops shift in mode ``shift``.
 
 .. list-table:: Clock-gated registers
    :header-rows: 1
@@ -1331,55 +1346,62 @@ Floorplan
 The outline is an L. Its bounding box is ``W x H``, and the transport engine
 takes the northeast quarter of the box. The four banks stand in a pinwheel
 around one hub: three banks in the west arm and one in the south arm, with
-the top's own logic in the rest of the south arm.
+the top's own logic in the rest of the south arm. Each size below is derived
+by the floorplan scripts from the netlist and the macro views, in the way
+given here, and the figures are estimates until the first synthesis replaces
+the assumed cell area.
 
 Bank size
 ~~~~~~~~~
 
 Inside a bank the six macros are never turned by 90 degrees, because their
-signal pins and M4 supply stripes work only unturned. Every macro has its
-pins on its west edge, the long edge, so the macros stand in four columns
-with their pin edges facing the logic between them.
+signal pins and M4 supply stripes work only unturned. Each macro has all its
+signal pins on its west edge, which is its long edge, so the macros stand in
+four columns in two facing pairs, each pair across a logic channel of 14 um
+that reaches both pin edges.
 
 .. list-table:: Bank macro columns, west to east
    :header-rows: 1
-   :widths: 12 40 16 32
+   :widths: 10 36 14 40
 
    * - Column
      - Macros, south to north
      - Orientation
-     - Height
+     - Place
    * - 1
      - ``u_payload0``, ``u_check``
      - MY
-     - 84 + 42 = 126 um
+     - West edge of the core, pins east
    * - 2
-     - ``u_payload1``, ``u_free_ram``
+     - ``u_payload1``
      - R0
-     - 84 + 28 = 112 um
+     - 14 um east of column 1, pins west
    * - 3
      - ``u_payload2``
      - MY
-     - 84 um
+     - Against the back of column 2, pins east
    * - 4
-     - ``u_payload3``
+     - ``u_payload3``, ``u_free_ram``
      - R0
-     - 84 um
+     - 14 um east of column 3, pins west
 
-Columns 1 and 2 face each other across one logic channel, and columns 3 and 4
-across another, with the control logic between the two pairs. Columns 3 and 4
-are the short ones, so the northeast corner of the bank, which holds every
-bank port, is free of macros.
+The check-bit macro tops the west column and the free-list macro the column
+nearest the pin corner. The columns span 4 x 16.72 + 2 x 14 = 94.88 um, and
+the rest of the core east of column 4 holds the port registers, the output
+register and the control logic, next to the pin corner. A band of rows of at
+least 5.4 um runs above the tallest column, because the M5 straps over a
+column join the rest of the grid only through the rails. The macros have a
+halo of 2 um and the core a margin of 1.08 um on every side.
 
-The bank's standard-cell area is an estimate until the first synthesis
-replaces it. It assumes about 22,000 cells at 0.13 um² each on average. That
-average takes about one cell in seven to be an SDFH scan flip-flop (0.36 um²,
-about 3,000 flip-flops in the port, staging and output registers) and the
-rest to average 0.09 um².
+The standard-cell area is an estimate. It assumes about 22,000 cells at
+0.13 um² each on average, with each flip-flop counted as the SDFH scan
+flip-flop that replaces it. That average takes about one cell in seven to be
+an SDFH (0.36 um², about 3,000 flip-flops in the port, staging and output
+registers) and the rest to average 0.09 um².
 
 .. list-table:: Bank size at 54% start utilization (estimate)
    :header-rows: 1
-   :widths: 50 50
+   :widths: 55 45
 
    * - Item
      - Value
@@ -1393,73 +1415,75 @@ rest to average 0.09 um².
      - 6,554.2 um²
    * - Standard cells, 22,000 x 0.13 um²
      - 2,860 um²
-   * - Core area at 54%, (6,554.2 + 2,860) / 0.54
-     - 17,434 um²
-   * - Height ``h``, tallest column 126 um plus 3 um above and below
-     - 132 um
-   * - Width ``w``, 17,434 / 132
-     - 132 um
-   * - Bank ``w x h``
-     - 132 x 132 um
-   * - Width left for logic, 132 - 4 x 16.72
-     - 65 um
-
-The 65 um left between the columns is split into two channels of about
-16 um between the facing pairs and about 33 um between the pairs.
+   * - Core height, tallest column 84 + 42 = 126 um, halo 2 um, band
+       5.4 um, rounded up to whole rows of 0.27 um
+     - 133.65 um
+   * - Core width, (6,554.2 + 2,860) / 0.54 / 133.65, rounded up to whole
+       sites of 0.054 um (at least 94.88 + 14 um)
+     - 130.46 um
+   * - Bank ``w x h``, core plus 2 x 1.08 um
+     - 132.62 x 135.81 um
+   * - Width east of column 4
+     - 35.6 um
 
 Outline
 ~~~~~~~
 
 With the channel ``c`` = 12 um between banks, the outline follows from the
-bank size.
+bank size. The width is rounded up to an even number of sites and the height
+to an even number of rows, so that the notch corner lies on the placement
+grid.
 
 .. list-table:: Outline (estimate, from the bank size)
    :header-rows: 1
-   :widths: 50 50
+   :widths: 55 45
 
    * - Item
      - Value
-   * - ``W = 2w + c``
-     - 276 um
-   * - ``H = 3h + 2c``
-     - 420 um
+   * - ``W = 2w + c``, 277.25 um rounded
+     - 277.34 um
+   * - ``H = 3h + 2c``, 431.43 um rounded
+     - 431.46 um
    * - Notch, the northeast quarter ``W/2 x H/2``
-     - 138 x 210 um, from (138, 210) to (276, 420)
+     - 138.67 x 215.73 um, from (138.67, 215.73) to the corner
    * - Area of the L, 3/4 of ``W x H``
-     - 86,940 um²
+     - 89,747 um²
    * - Four banks
-     - 69,696 um²
-   * - Top region ``(w + c/2) x (h/2 + c)``
-     - 138 x 78 um = 10,764 um², from (138, 132) to (276, 210)
-   * - Channels and the strip east of ``u_bank1`` and ``u_bank2``
-     - 6,480 um²
+     - 72,047 um²
+   * - Top region ``(w + c/2) x (h/2 + c)``, from (138.67, 135.81) to
+       (277.34, 215.73)
+     - 138.67 x 79.92 um = 11,083 um²
+   * - Outside the banks, the top region with the channels and the strip
+       east of ``u_bank1`` and ``u_bank2``
+     - 17,700 um²
 
 The notch is a true quarter of the bounding box, because the west arm is
-``w + c/2`` = 138 um wide, which is ``W/2``, and the south arm is
-``3h/2 + c`` = 210 um high, which is ``H/2``.
+``w + c/2`` wide, which is ``W/2``, and the south arm is ``3h/2 + c`` high,
+which is ``H/2``. The notch holds no rows, no placement and no routing, and
+the rows of the west arm stop at its edge.
 
-.. list-table:: Bank placement
+.. list-table:: Bank placement (estimate)
    :header-rows: 1
    :widths: 16 34 14 36
 
    * - Instance
-     - Lower left to upper right
+     - Lower left corner
      - Orientation
      - Pin corner after the mirror
    * - ``u_bank0``
-     - (0, 0) to (132, 132)
+     - (0, 0)
      - R0
      - Northeast, at the hub
    * - ``u_bank1``
-     - (0, 144) to (132, 276)
+     - (0, h + c) = (0, 147.81)
      - MX
      - Southeast, at the hub
    * - ``u_bank2``
-     - (0, 288) to (132, 420)
+     - (0, 2h + 2c) = (0, 295.62)
      - MX
      - Southeast, over ``u_bank1``
    * - ``u_bank3``
-     - (144, 0) to (276, 132)
+     - (w + c, 0) = (144.62, 0)
      - MY
      - Northwest, at the hub
 
@@ -1467,44 +1491,49 @@ The sketch is not to scale.
 
 ::
 
-   y=420  +-----------+
+   y=H    +-----------+
           |  u_bank2  |
           |   (MX)    |       transport engine
-   y=288  +-----------+       (notch, 138 x 210)
-          |  u_bank1  |
-   y=210  |   (MX)    +-------------------------+  <- req_, gnt_, clk
-          |           |  top region  138 x 78   |
-   y=144  +-----------+                         |
+          +-----------+       (notch, W/2 x H/2)
+          |  u_bank1  |<- gnt_
+   y=H/2  |   (MX)    +--clk, req_ ->-----------+
+          |           |     top region          |
+          +-----------+                         |
    rsp_ ->             hub                      |
-   y=132  +-----------+  +----------------------+
+   y=h    +-----------+  +----------------------+
           |  u_bank0  |  |                      |
           |   (R0)    |  |     u_bank3 (MY)     |
    y=0    +-----------+  +----------------------+
-          x=0    x=132 ^ x=144                  x=276
+          x=0        x=w ^ x=w+c               x=W
                       dlv_
 
 The hub is the crossing of the channel between ``u_bank0`` and ``u_bank1``
-with the channel between ``u_bank0`` and ``u_bank3``, at (138, 138). The
-pin corners of ``u_bank0``, ``u_bank1`` and ``u_bank3`` meet there.
-``u_bank2`` reaches the hub over ``u_bank1`` on M6 and M7, which is the
-longest 576-bit path of the block and the reason for the spare cycles of the
-read latency.
+with the channel between ``u_bank0`` and ``u_bank3``, at
+``(w + c/2, h + c/2)``. The pin corners of ``u_bank0``, ``u_bank1`` and
+``u_bank3`` meet there. ``u_bank2`` reaches the hub over ``u_bank1`` on M6
+and M7, which is the longest 576-bit path of the block and the reason for the
+spare cycles of the read latency.
 
-Admission and ``u_qp_ram`` sit at the inner corner of the L (138, 210), next
-to the ``req_`` and ``gnt_`` pins. The tracker, the read crossbar and egress
-sit at the hub, and the other four register files between the two.
+The five register files stand unturned with their pin edges west in the top
+region just below the notch, in three columns 16 um apart starting 16 um east
+of the inner corner. The occupancy and tag link files of admission are
+nearest the inner corner (``u_qp_ram`` in the north row, ``u_tag_link_ram``
+below it), the tag record and arrival files of the tracker next, and the cell
+link file of delivery last. Admission sits at the inner corner next to the
+``req_`` and ``gnt_`` pins, and the tracker, the read crossbar and egress
+toward the hub.
 
 The top's own cells and its five register files (5 x 8.36 x 33.6 um =
 1,404 um²) are planned for the top region at about 55%, which leaves
-4,516 um² for standard cells. The estimate of 16,000 cells at 0.13 um² needs
-2,080 um², or 32% with the register files. The register widths of the top
-RTL, however, add up to about 13,700 flip-flops (6,800 of them in the egress
-path, 2,000 each in the tag flags and the tracker, 1,700 in ingress), which take
-about 4,900 um² as SDFH flip-flops alone. The top's cells must therefore also
-use the channels and the strip beside the west arm, which bring the area
-outside the banks to 17,244 um², or 8,080 um² of standard cells at 55%. The
-first synthesis of ``rob_top`` gives the real area, and the outline is fixed
-at RTL freeze from it and from the measured bank size.
+4,691 um² for standard cells. The estimate of 16,000 cells at 0.13 um² needs
+2,080 um². The register widths of the top RTL, however, add up to about
+13,700 flip-flops (6,800 of them in the egress path, 2,000 each in the tag
+flags and the tracker, 1,700 in ingress), which take about 4,900 um² as SDFH
+flip-flops alone. The top's cells must therefore also use the channels and
+the strip beside the west arm, 17,700 um² in all outside the banks, or
+8,330 um² of standard cells at 55%. The first synthesis of ``rob_top`` gives
+the real area, and the outline is fixed at RTL freeze from it and from the
+measured bank size.
 
 Pins
 ~~~~
@@ -1516,32 +1545,38 @@ Pins
    * - Ports
      - Pins
      - Place
-   * - ``req_``, ``gnt_``
-     - 122
-     - Inner edges at the notch, next to the inner corner
-   * - ``clk``
-     - 1
-     - Inner edge at the inner corner, the point of the edge nearest the hub
    * - ``rsp_``
      - 534
-     - West edge on M6, two tracks apart (0.128 um), about 70 um centred on
-       the channel above ``u_bank0`` (y = 103 to 173 um)
+     - West edge on M6, two tracks apart (0.128 um), 68.2 um centred on the
+       channel above ``u_bank0`` (y = h + c/2)
    * - ``dlv_``
      - 551
-     - South edge on M7, two tracks apart (0.128 um), about 70 um centred on
-       the channel beside ``u_bank0`` (x = 103 to 173 um)
+     - South edge on M7, two tracks apart (0.128 um), 70.4 um centred on the
+       channel beside ``u_bank0`` (x = w + c/2)
+   * - ``clk``
+     - 1
+     - South edge of the notch on M7, at the inner corner, the point of the
+       inner edges nearest the hub
+   * - ``req_``
+     - 69
+     - South edge of the notch on M7, four tracks apart, running east from
+       the inner corner
+   * - ``gnt_``
+     - 53
+     - West edge of the notch on M6, four tracks apart, running north from
+       the inner corner
    * - ``scan_``, ``rst_n``
      - 34
-     - Free
+     - Outer edges, clear of the two wide buses and of the notch
 
 Neither wide bus fits in the 12 um mouth of a channel, which also takes the
 pin escapes of the banks facing it. Both therefore run about one bank length
 in top wiring over ``u_bank0``, and the M6 and M7 track budget over each bank
 counts them together with the bus of ``u_bank2``.
 
-Every bank has one pin plan. All its ports sit in its northeast corner, on
-the east part of the north edge and the north part of the east edge, and the
-mirrors turn that corner toward the hub.
+The four banks share one pin plan. All its ports sit in its northeast corner, on
+the east half of the north edge and the north half of the east edge, on M5
+and M4, and the mirrors turn that corner toward the hub.
 
 Throughput
 ----------
@@ -1582,7 +1617,7 @@ depths (``STAGE_DEPTH`` 3 and 2). The testbench measures this at the ports.
      - The 20,000 cycles that follow the first 3,000 cycles after the
        ``CTRL.armed`` write
    * - Checks
-     - Every delivered beat is compared with the reference model, no beat
+     - Each delivered beat is compared with the reference model, no beat
        is lost or delivered twice, and once the workload has drained
        FREE_CELLS reads 1024, every BANK_FREE 256, OVERFLOW 0 and every tag
        status 0x40.
@@ -1606,8 +1641,8 @@ counterexamples are given in :doc:`models`. The design follows these
 decisions taken in the models.
 
 * The transport engine sends TAG_ABORT only for a read whose last beat it has
-  not yet transferred, and holds that last beat back until the ACK of the
-  abort (see `Abort and release`_).
+  not sent, and sends no beat of that tag after the abort (see `Abort and
+  release`_).
 * The transport engine writes ``CTRL.armed`` only when no beat of a read
   granted before the reset can still arrive (see `Reset`_).
 * An unlink has priority over a request operation. An unlink waits at the
@@ -1616,8 +1651,8 @@ decisions taken in the models.
 * The unlink of a read writes its QP word before the last beat of the read is
   transferred on ``dlv_``. In the RTL an unlink is taken with priority and
   finishes two stages later, delayed by the hold after a grant by two
-  cycles at most, while the last beat of even a one-cell read leaves no earlier than
-  nine cycles after the pick. Delivery also frees a read slot only after its
+  cycles at most, while the last beat of even a one-cell read leaves no
+  earlier than nine cycles after the pick. Delivery also frees a read slot only after its
   unlink has been taken, so the rule holds by timing.
 * ``held`` counts a picked read only after its unlink has written the QP
   word, and until then the read counts in ``occ``.
@@ -1629,16 +1664,17 @@ decisions taken in the models.
 * A read is decided at most every second cycle after a grant, so that the
   tag pool register has seen the grant.
 
-A reference model at transaction level gives the outcome of every request
+A reference model at transaction level gives the outcome of each request
 and beat at the ports. It has no cycle timing, and it writes the directed
 cases of the testbench.
 
 Results
 -------
 
-No figure of the implementation in this document has been measured yet. The
-sizes above are estimates from the macro sizes and an assumed cell area.
-Cell counts, utilization, timing, skew, IR drop, the read latency and
-``both_beats_pct`` come from the runs of the flow and the testbench, and are
-recorded in the run records in ``runs/`` as they are made. The results of
-the protocol models are given in :doc:`models`.
+The sizes in this document are estimates from the macro sizes and an assumed
+cell area, and no other figure in it is measured. Cell counts, sizes,
+utilization, timing, skew, IR drop, the read latency and ``both_beats_pct``
+come from the runs of the flow and the testbench and are recorded in the run
+records in ``runs/``, whose figures replace these estimates, starting with the
+first bank placement and top synthesis. The results of the protocol models
+are given in :doc:`models`.
