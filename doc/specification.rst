@@ -1426,6 +1426,10 @@ registers) and the rest to average 0.09 um².
    * - Width east of column 4
      - 35.6 um
 
+The first bank placement (run ``bank_place_1`` in ``runs/``) applies the same
+derivation to the synthesized netlist of 9,995 cells and 1,738.6 um² of
+standard cells, which gives a bank of 117.072 x 135.810 um.
+
 Outline
 ~~~~~~~
 
