@@ -6,7 +6,7 @@ test: ci
 
 # the function checks of both levels run in the background while the flow steps run
 ci:
-	scripts/ci_steps.sh bank-place bank-check bank-early top-synth top-early
+	scripts/ci_steps.sh bank-place bank-check bank-early scan-sim scan-sim-bad reset-xsim reset-xsim-bad top-synth top-early
 
 bank-early: bank-place
 	scripts/early.sh signoff/rob_bank.toml build/rob_bank/place/3_place.odb
@@ -32,5 +32,24 @@ rate-depth2:
 rate-depth3:
 	scripts/bench_depth.sh 3
 
+.PHONY: reset-xsim reset-xsim-bad
+
+# four-state reset simulation in icarus, and the same on a unit whose flag has no reset
+reset-xsim:
+	scripts/reset_xsim.sh
+
+reset-xsim-bad:
+	scripts/reset_xsim.sh --replace tests/cases/rob_bank_overflow_no_reset.sv --expect-fail
+
+.PHONY: scan-sim scan-sim-bad
+
+# scan shift of the placed bank, and the same against a chain length one too long
+scan-sim: bank-place
+	BUILD_DIR=$(BUILD_DIR) scripts/scan_shift_sim.sh
+
+scan-sim-bad: bank-place
+	BUILD_DIR=$(BUILD_DIR) scripts/scan_shift_sim.sh --wrong-length --expect-fail
+
 -include flow/flow.mk
 -include flow/top.mk
+-include flow/bank_back.mk

@@ -237,20 +237,27 @@ module rob_admit
   assign word = s2_forward_word ? s3_word : s2_word_read;
   assign link = s2_forward_link ? s3_link_next : s2_link_read;
 
-  // held cells of this queue pair
-  logic [7:0] held;
-  logic [7:0] demand;
+  // Held cells of the queue pair are summed a stage early, off the decision
+  // path. An unlink one op ahead counts with all its cells, because its
+  // occupancy leaves the word before delivery reports it as held. Cells freed
+  // in between still count, which can only defer.
+  logic [8:0] s1_held;
+  logic [8:0] s2_demand;
+  logic [8:0] demand;
 
   always_comb begin
-    held = 8'd0;
+    s1_held = 9'd0;
     for (int i = 0; i < 2; i++) begin
-      if (held_valid[i] && held_qp[i] == s2_qp) begin
-        held = held + {1'b0, held_cells[i]};
+      if (held_valid[i] && held_qp[i] == s1_qp) begin
+        s1_held = s1_held + {2'b0, held_cells[i]};
       end
+    end
+    if (s2_valid && s2_unlink && s2_qp == s1_qp) begin
+      s1_held = s1_held + {2'b0, s2_cells};
     end
   end
 
-  assign demand = held + {1'b0, s2_cells};
+  assign demand = s2_demand;
 
   // thresholds of the five alpha codes, ready before the queue pair word
   logic [4:0][14:0] limit;
@@ -258,11 +265,11 @@ module rob_admit
   logic threshold_ok;
 
   always_comb begin
-    limit[0] = {6'd0, free_count[10:2]} - {7'd0, demand};
-    limit[1] = {5'd0, free_count[10:1]} - {7'd0, demand};
-    limit[2] = {4'd0, free_count} - {7'd0, demand};
-    limit[3] = {3'd0, free_count, 1'b0} - {7'd0, demand};
-    limit[4] = {2'd0, free_count, 2'b0} - {7'd0, demand};
+    limit[0] = {6'd0, free_count[10:2]} - {6'd0, demand};
+    limit[1] = {5'd0, free_count[10:1]} - {6'd0, demand};
+    limit[2] = {4'd0, free_count} - {6'd0, demand};
+    limit[3] = {3'd0, free_count, 1'b0} - {6'd0, demand};
+    limit[4] = {2'd0, free_count, 2'b0} - {6'd0, demand};
     for (int c = 0; c < 5; c++) begin
       fits[c] = $signed({4'd0, word.occupancy}) <= $signed(limit[c]);
     end
@@ -377,10 +384,25 @@ module rob_admit
   logic [31:0] record;
 
   assign record = {1'b0, start_bank, head_index, s2_len, s2_reply_qp};
-  assign tag_rec_wen = grant;
-  assign tag_rec_waddr = pool_tag[7:1];
-  assign tag_rec_wdata = {2{record}};
-  assign tag_rec_wmask = pool_tag[0] ? {{32{1'b1}}, 32'd0} : {32'd0, {32{1'b1}}};
+
+  // The record is written a cycle after the grant, which takes the tracker's
+  // late pop off the memory inputs. Its first reader is a beat or an abort of
+  // the tag, which can follow only the grant's response on gnt_.
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      tag_rec_wen <= 1'b0;
+    end else begin
+      tag_rec_wen <= grant;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (grant) begin
+      tag_rec_waddr <= pool_tag[7:1];
+      tag_rec_wdata <= {2{record}};
+      tag_rec_wmask <= pool_tag[0] ? {{32{1'b1}}, 32'd0} : {32'd0, {32{1'b1}}};
+    end
+  end
 
   assign grant_valid = grant;
   assign grant_tag = pool_tag;
@@ -430,6 +452,7 @@ module rob_admit
       s2_qp <= s1_qp;
       s2_reply_qp <= s1_reply_qp;
       s2_cells <= s1_cells;
+      s2_demand <= s1_held + {2'b0, s1_cells};
       s2_len <= s1_len;
       s2_tag <= s1_tag;
       s2_code <= s1_code;

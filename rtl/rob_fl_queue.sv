@@ -55,8 +55,19 @@ module rob_fl_queue
     end
   end
 
-  // credit return, one a cycle
-  assign credit_sum = credit_owed + {2'd0, pop_count};
+  // credit return, one a cycle, from the pops of the cycle before to keep the
+  // grant decision out of this path
+  logic [1:0] popped;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      popped <= 2'd0;
+    end else begin
+      popped <= pop_count;
+    end
+  end
+
+  assign credit_sum = credit_owed + {2'd0, popped};
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin

@@ -57,8 +57,8 @@ package rob_pkg;
   localparam int FLAG_HELD = 5;
   localparam int FLAG_FREE = 6;
 
-  // hsiao (72,64) columns of data bits 63..0
-  localparam logic [63:0][7:0] HSIAO_COLUMN = {
+  // hsiao (72,64) columns of data bits 63..0, column i at [8*i +: 8]
+  localparam logic [511:0] HSIAO_COLUMN = {
     8'h57, 8'h4f, 8'h3e, 8'h3d, 8'h3b, 8'h37, 8'h2f, 8'h1f,
     8'he0, 8'hd0, 8'hc8, 8'hc4, 8'hc2, 8'hc1, 8'hb0, 8'ha8,
     8'ha4, 8'ha2, 8'ha1, 8'h98, 8'h94, 8'h92, 8'h91, 8'h8c,
@@ -69,8 +69,8 @@ package rob_pkg;
     8'h19, 8'h16, 8'h15, 8'h13, 8'h0e, 8'h0d, 8'h0b, 8'h07
   };
 
-  // data bits feeding check bits 7..0
-  localparam logic [7:0][63:0] HSIAO_ROW = {
+  // data bits feeding check bits 7..0, row j at [64*j +: 64]
+  localparam logic [511:0] HSIAO_ROW = {
     64'h00fffff800000000, 64'hc0fc0007fff00000,
     64'h3e83e007c00ffc00, 64'hbd421e043c0f03f0,
     64'h7b2111c22388e38e, 64'hf710893112649a6d,

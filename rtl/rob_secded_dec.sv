@@ -14,14 +14,14 @@ module rob_secded_dec
 
   always_comb begin
     for (int j = 0; j < 8; j++) begin
-      syndrome[j] = check_in[j] ^ (^(data_in & HSIAO_ROW[j]));
+      syndrome[j] = check_in[j] ^ (^(data_in & HSIAO_ROW[64*j +: 64]));
     end
   end
 
   // locate single error
   always_comb begin
     for (int i = 0; i < 64; i++) begin
-      flip[i] = syndrome == HSIAO_COLUMN[i];
+      flip[i] = syndrome == HSIAO_COLUMN[8*i +: 8];
     end
   end
 

@@ -7,7 +7,7 @@ module rob_secded_enc
 
   always_comb begin
     for (int j = 0; j < 8; j++) begin
-      check[j] = ^(data & HSIAO_ROW[j]);
+      check[j] = ^(data & HSIAO_ROW[64*j +: 64]);
     end
   end
 
