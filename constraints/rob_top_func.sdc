@@ -60,8 +60,10 @@ set_input_delay {*}$outside -min 0 [get_ports dlv_ready]
 set_output_delay {*}$outside -max 450 $delivery_out
 set_output_delay {*}$outside -min 0 $delivery_out
 
-# scan, with the test controller taking half the period
-set scan_budget [expr {0.5 * $period}]
+# scan ports carry test data only in shift, where the tester takes half the
+# slow period; here they keep a nominal 30% so that the bank chains' last
+# flip-flops at the far tip need no extra stage
+set scan_budget [expr {0.3 * $period}]
 set scan_inputs [get_ports {scan_en scan_in[*]}]
 set_input_delay {*}$outside -max $scan_budget $scan_inputs
 set_input_delay {*}$outside -min 0 $scan_inputs

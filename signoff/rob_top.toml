@@ -49,13 +49,13 @@ lef = "build/rob_bank/views/rob_bank.lef"
 lib = "build/rob_bank/views/rob_bank_ss.lib"
 model = ["rtl/rob_bank.sv"]
 
-# drivers and loads of every port; scan ports take half the period in func,
+# drivers and loads of every port; scan ports keep a nominal 30% in func,
 # and in shift the functional budgets stand unchanged against the slower clock
 [[timing.port]]
 name = "*"
 modes = ["func"]
-input_ns = [0.0, 0.5]
-output_ns = [0.0, 0.5]
+input_ns = [0.0, 0.3]
+output_ns = [0.0, 0.3]
 driver = "BUFx4_ASAP7_75t_R"
 load_ff = 4
 
