@@ -45,10 +45,10 @@ reset-xsim-bad:
 
 # scan shift of the placed bank, and the same against a chain length one too long
 scan-sim: bank-place
-	BUILD_DIR=$(BUILD_DIR) scripts/scan_shift_sim.sh
+	BUILD_DIR=$(BUILD_DIR) FLOW_HOME=$(FLOW_HOME) scripts/scan_shift_sim.sh
 
 scan-sim-bad: bank-place
-	BUILD_DIR=$(BUILD_DIR) scripts/scan_shift_sim.sh --wrong-length --expect-fail
+	BUILD_DIR=$(BUILD_DIR) FLOW_HOME=$(FLOW_HOME) scripts/scan_shift_sim.sh --wrong-length --expect-fail
 
 -include flow/flow.mk
 -include flow/top.mk

@@ -5,19 +5,25 @@ BANK_ODB ?= $(BUILD_DIR)/rob_bank/place/3_place.odb
 .PHONY: top top-bank-views top-floorplan top-scan top-pdn top-place top-image
 
 top: top-place
-top-bank-views: $(BANK_VIEWS)/rob_bank.lef
 top-floorplan: $(TOP_DIR)/floorplan/2_1_floorplan.odb
 top-scan: $(TOP_DIR)/scan/2_2_scan.odb
 top-pdn: $(TOP_DIR)/pdn/2_3_pdn.odb
 top-place: $(TOP_DIR)/place/3_place.odb
 
 # bank abstract and slow-corner timing model from the placed bank
-$(BANK_VIEWS)/rob_bank.lef: $(BANK_ODB) $(FLOW_DIR)/scripts/top_bank_views.tcl
-	mkdir -p $(BANK_VIEWS)
-	$(call orfs,rob_bank) run RUN_SCRIPT=$(FLOW_DIR)/scripts/top_bank_views.tcl RUN_LOG_NAME_STEM=top_bank_views \
-	  BANK_ODB=$(BANK_ODB) BANK_VIEWS=$(BANK_VIEWS)
-	cp $(BUILD_DIR)/rob_bank/orfs/logs/asap7/rob_bank/base/top_bank_views.log $(BANK_VIEWS)/
-$(BANK_VIEWS)/rob_bank_ss.lib: $(BANK_VIEWS)/rob_bank.lef
+# The views have no rule back to the bank database, so that the top never
+# starts a bank build. top-bank-views writes them again from the database as
+# it stands.
+write_bank_views = test -f $(BANK_ODB) && mkdir -p $(BANK_VIEWS) && \
+  $(call orfs,rob_bank) run RUN_SCRIPT=$(FLOW_DIR)/scripts/top_bank_views.tcl RUN_LOG_NAME_STEM=top_bank_views \
+    BANK_ODB=$(BANK_ODB) BANK_VIEWS=$(BANK_VIEWS) && \
+  cp $(BUILD_DIR)/rob_bank/orfs/logs/asap7/rob_bank/base/top_bank_views.log $(BANK_VIEWS)/
+
+top-bank-views:
+	$(write_bank_views)
+
+$(BANK_VIEWS)/rob_bank.lef $(BANK_VIEWS)/rob_bank_ss.lib &:
+	$(write_bank_views)
 
 # the top netlist is loaded with the bank abstract at the end of synthesis
 $(TOP_DIR)/synth/1_synth.v: $(BANK_VIEWS)/rob_bank.lef

@@ -67,8 +67,9 @@ export ADDITIONAL_LEFS = $(foreach macro,$(MACROS),$(PLATFORM_DIR)/lef/$(macro).
 export ADDITIONAL_LIBS = $(foreach macro,$(MACROS) $(BANK_MACROS),$(PLATFORM_DIR)/lib/NLDM/$(macro).lib)
 
 # floorplan
-# Bank channels and the wide bus spans follow the specification's floorplan.
+# channels, margin and pin pitches
 export BANK_CHANNEL = 12
+export CORE_MARGIN = 0.27
 export MACRO_HALO = 1
 export REGFILE_CHANNEL = 16
 export BUS_PIN_TRACKS = 2

@@ -26,8 +26,32 @@ close $copy
 read_sdc $sdc
 source $::env(PLATFORM_DIR)/setRC.tcl
 
+# A bank with its clock tree is modelled with propagated clocks.
+set clock_net [[[ord::get_db_block] findBTerm clk] getNet]
+set tree_built [expr {[llength [$clock_net getITerms]] <= 100}]
+if {$tree_built} {
+  set_propagated_clock [all_clocks]
+}
+
 # slow corner timing model
 # Only the slow corner is loaded in this session, because with several
 # corners every view gets the slow clock-to-output.
 estimate_parasitics -placement
 write_timing_model -library_name rob_bank_ss -cell_name rob_bank $views/rob_bank_ss.lib
+
+# Before its clock tree is built the bank has one unbuffered clock net. The
+# model's clock tree path is then that net's delay, over a nanosecond, which
+# the top would take off every output arc, so it is removed.
+if {!$tree_built} {
+  set model [open $views/rob_bank_ss.lib]
+  set text [read $model]
+  close $model
+  set pattern {\n\s*timing\(\) \{\s*timing_sense : positive_unate;\s*timing_type : (min|max)_clock_tree_path;\s*cell_rise\(scalar\) \{[^\}]*\}\s*cell_fall\(scalar\) \{[^\}]*\}\s*\}}
+  set count [regsub -all $pattern $text {} text]
+  if {$count != 2} {
+    error "expected two clock tree path groups in the bank model, found $count"
+  }
+  set model [open $views/rob_bank_ss.lib w]
+  puts -nonewline $model $text
+  close $model
+}

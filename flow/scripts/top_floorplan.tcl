@@ -57,7 +57,8 @@ foreach inst [$block getInsts] {
 
 # outline
 # The L is a rectangle W x H whose northeast quarter, the notch, holds no rows,
-# no placement and no routing. The width is rounded up to an even number of
+# no placement and no routing. A margin of one row keeps the outer rails and
+# their vias inside the die. The width is rounded up to an even number of
 # sites and the height to an even number of rows, so that the notch corner
 # lies on the placement grid.
 lassign [size_of u_bank0] bank_width bank_height
@@ -69,8 +70,9 @@ set row_height 0.270
 # between the banks end on the site grid.
 set channel_x [expr {floor($::env(BANK_CHANNEL) / $site_width) * $site_width}]
 set channel_y [expr {floor($::env(BANK_CHANNEL) / $row_height) * $row_height}]
-set width [expr {2 * $bank_width + $channel_x}]
-set height [expr {3 * $bank_height + 2 * $channel_y}]
+set margin $::env(CORE_MARGIN)
+set width [expr {2 * $bank_width + $channel_x + 2 * $margin}]
+set height [expr {3 * $bank_height + 2 * $channel_y + 2 * $margin}]
 set width [expr {2 * ceil($width / $site_width / 2 - 1e-6) * $site_width}]
 set height [expr {2 * ceil($height / $row_height / 2 - 1e-6) * $row_height}]
 set notch_x [expr {$width / 2}]
@@ -78,21 +80,15 @@ set notch_y [expr {$height / 2}]
 
 initialize_floorplan -site $::env(PLACE_SITE) \
   -die_area [list 0 0 $width $height] \
-  -core_area [list 0 0 $width $height]
+  -core_area [list $margin $margin [expr {$width - $margin}] [expr {$height - $margin}]]
 source $::env(MAKE_TRACKS)
 
 # rows stop at the notch
-# The rows on the south and north die edges are removed, because rail vias on
-# the die edge are dropped and leave their outer rail open.
 set notch_x_dbu [expr {round($notch_x * $dbu)}]
 set notch_y_dbu [expr {round($notch_y * $dbu)}]
 set height_dbu [expr {round($height * $dbu)}]
 foreach row [$block getRows] {
   set box [$row getBBox]
-  if {[$box yMin] == 0 || [$box yMax] == $height_dbu} {
-    odb::dbRow_destroy $row
-    continue
-  }
   if {[$box yMax] <= $notch_y_dbu} {
     continue
   }
@@ -133,10 +129,10 @@ proc place_fixed {name x y orient} {
   $inst setPlacementStatus FIRM
 }
 set pitch_y [expr {$bank_height + $channel_y}]
-place_fixed u_bank0 0 0 R0
-place_fixed u_bank1 0 $pitch_y MX
-place_fixed u_bank2 0 [expr {2 * $pitch_y}] MX
-place_fixed u_bank3 [expr {$bank_width + $channel_x}] 0 MY
+place_fixed u_bank0 $margin $margin R0
+place_fixed u_bank1 $margin [expr {$margin + $pitch_y}] MX
+place_fixed u_bank2 $margin [expr {$margin + 2 * $pitch_y}] MX
+place_fixed u_bank3 [expr {$margin + $bank_width + $channel_x}] $margin MY
 
 # register files
 # They stand unturned in the top region below the notch, with their pin edges
@@ -168,28 +164,22 @@ foreach {role column y} $file_plan {
   place_fixed [find_register_file $register_files $role] $x $y R0
 }
 
-# rows, keep-outs and taps
-# Rows reach within one site of the banks, because a keep-out on both sides of
-# a 12 um channel would take a sixth of it. Only the register files get a
-# keep-out, for the escape of their M4 pins.
+# rows and taps
+# Rows reach within one site of every macro, because a keep-out on both sides
+# of a 12 um channel would take a sixth of it. The register files' M4 pins
+# escape over the cells beside them.
 tapcell -distance 25 \
   -tapcell_master $::env(TAP_CELL_NAME) \
   -endcap_master $::env(TAP_CELL_NAME) \
   -halo_width_x $site_width \
   -halo_width_y 0
-set halo_dbu [expr {round($halo * $dbu)}]
-foreach name $register_files {
-  set box [[$block findInst $name] getBBox]
-  odb::dbBlockage_create $block [expr {[$box xMin] - $halo_dbu}] [expr {[$box yMin] - $halo_dbu}] \
-    [expr {[$box xMax] + $halo_dbu}] [expr {[$box yMax] + $halo_dbu}]
-}
 
 # wide buses
 # The response and delivery buses are spread two tracks apart over the edge
 # beside the channel that they serve, centred on it, and run over u_bank0 in
 # top wiring.
-set hub_y [expr {$bank_height + $channel_y / 2.0}]
-set hub_x [expr {$bank_width + $channel_x / 2.0}]
+set hub_y [expr {$margin + $bank_height + $channel_y / 2.0}]
+set hub_x [expr {$margin + $bank_width + $channel_x / 2.0}]
 set response [ports_with_prefix rsp_]
 set step [expr {$::env(BUS_PIN_TRACKS) * [track_pitch M6]}]
 set start [expr {$hub_y - $step * ([llength $response] - 1) / 2.0}]

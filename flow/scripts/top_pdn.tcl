@@ -25,10 +25,9 @@ add_pdn_connect -grid top -layers {M8 M9} -cut_pitch 0.114
 
 # register files
 # Their M4 supply stripes are reached from the M5 straps, which only works for
-# unturned files.
-set halo $::env(MACRO_HALO)
+# unturned files. The rails run up to their edges, where the rows end.
 define_pdn_grid -name register_files -voltage_domains CORE -macro -cells fakeregfile_128x64 \
-  -orient {R0 R180 MX MY} -halo [list $halo $halo $halo $halo]
+  -orient {R0 R180 MX MY}
 add_pdn_connect -grid register_files -layers {M4 M5}
 
 # banks

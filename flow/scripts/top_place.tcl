@@ -38,5 +38,6 @@ report_checks -path_delay max -group_path_count 3 -endpoint_path_count 1 -format
 report_design_area >> $report
 report_check_types -max_slew -max_capacitance -max_fanout -violators >> $report
 
+write_db $::env(LEVEL_DIR)/place/3_place_unchecked.odb
 check_placement -verbose
 write_db $::env(LEVEL_DIR)/place/3_place.odb
