@@ -59,7 +59,10 @@
       "+test=ecc",
       "+test=backpressure",
       "+test=banks",
-      "+test=reset"
+      "+test=reset",
+      "+test=tags",
+      "+test=queue",
+      "+test=staging"
     ]
   },
   "spec": "doc/specification.rst",

@@ -312,6 +312,15 @@ module rob_tb;
   bit reset_end_beat = 1'b0;
   bit reset_end_request = 1'b0;
 
+  // transfer times for directed cases
+  int beats_taken_count = 0;
+  longint request_cycle[int];
+  longint dlv_open_at = -1;
+
+  // dlv_ready rises this many cycles after a release is taken on req_, so that with no beat in
+  // flight a waiting last beat leaves in the cycle in which the release takes effect
+  int release_delay = 2;
+
   // held outputs
   bit gnt_stalled = 1'b0;
   logic [50:0] gnt_held;
@@ -1101,10 +1110,12 @@ module rob_tb;
     end
     if (rsp_valid && rsp_ready && !reset_window) begin
       beat_taken(beat_now);
+      beats_taken_count++;
     end
     if (req_valid && req_ready) begin
       request_t request;
       request = request_queue.pop_front();
+      request_cycle[request.id] = cycle;
       if (!reset_window) begin
         request_sent(request);
       end
@@ -1129,7 +1140,11 @@ module rob_tb;
     drive_request();
     drive_beat();
     gnt_ready <= chance(gnt_ready_pct);
-    dlv_ready <= chance(dlv_ready_pct);
+    if (dlv_open_at >= 0) begin
+      dlv_ready <= cycle + 1 >= dlv_open_at;
+    end else begin
+      dlv_ready <= chance(dlv_ready_pct);
+    end
   end
 
   // test helpers
@@ -1709,6 +1724,50 @@ module rob_tb;
     exact_registers = 1'b0;
   endtask
 
+  // beats queued by the test have all been taken on rsp_
+  task automatic wait_beats(int target);
+    int waited;
+    waited = 0;
+    while (beats_taken_count < target) begin
+      @(posedge clk);
+      waited++;
+      if (waited > 20000) begin
+        fail($sformatf("beats not taken, %0d of %0d", beats_taken_count, target));
+        finish_run();
+      end
+    end
+  endtask
+
+  // a single error in every bit of every word, one injection per beat of 4 KiB reads
+  task automatic inject_sweep();
+    int status;
+    int tag;
+    int position;
+    int target;
+    position = 0;
+    while (position < 576) begin
+      read_request(38, 4096, status, tag);
+      if (status != GRANT) begin
+        fail($sformatf("injection sweep: read status %0d", status));
+        return;
+      end
+      for (int k = 0; k < 64 && position < 576; k++) begin
+        config_write(ADDR_INJECT, position / 72 | (position % 72) << 3);
+        target = beats_taken_count + 1;
+        send_beat(tag, 64 * k, 0);
+        tag_next_beat[tag] = k + 1;
+        wait_beats(target);
+        position++;
+      end
+      complete_read(tag);
+      quiesce();
+    end
+    exact_registers = 1'b1;
+    expect_register(ADDR_CORRECTED, saturate(expected_corrected), 'hffff, "corrected beats after the injection sweep");
+    expect_register(ADDR_UNCORRECTABLE, saturate(expected_uncorrectable), 'hffff, "uncorrectable beats after the injection sweep");
+    exact_registers = 1'b0;
+  endtask
+
   task automatic test_ecc();
     int status;
     int tag;
@@ -1723,6 +1782,7 @@ module rob_tb;
     inject_one(5, 63, 1'b1, 1'b0);
     inject_one(2, 17, 1'b0, 1'b1);
     inject_one(6, 40, 1'b1, 1'b1);
+    inject_sweep();
 
     // rejected injections
     transact(KIND_WRITE, 0, 0, ADDR_INJECT, 72 << 3, status, tag, value);
@@ -1760,6 +1820,361 @@ module rob_tb;
       end
       auto_beats = 1'b1;
     end
+    final_checks();
+  endtask
+
+  task automatic expect_status(int tag, int expected, int mask, string what);
+    int value;
+    config_read(ADDR_ABORT + tag, value);
+    if (((value ^ expected) & mask) != 0) begin
+      fail($sformatf("%s: tag %0d status 'h%0h, expected 'h%0h under mask 'h%0h", what, tag, value, expected, mask));
+    end
+  endtask
+
+  task automatic expect_read(int qp, int length, int expected, int expected_tag, string what);
+    int status;
+    int tag;
+    read_request(qp, length, status, tag);
+    if (status != expected || (expected == GRANT && tag != expected_tag)) begin
+      fail($sformatf("%s: read on qp %0d gets status %0d tag %0d, expected %0d tag %0d", what, qp, status, tag, expected, expected_tag));
+    end
+  endtask
+
+  // every tag through pick, abort and release while all other tags are taken
+  task automatic tag_sweep();
+    int target;
+    int other;
+    int id;
+    exact_admission = 1'b1;
+    exact_registers = 1'b0;
+    for (int t = 0; t < 256; t++) begin
+      expect_read(t, 64, GRANT, t, "tag sweep fill");
+    end
+    expect_read(0, 64, DEFER_TAG, 0, "tag sweep, pool empty");
+
+    // descending, so that every pick wraps around the rotating search
+    for (int t = 255; t >= 0; t--) begin
+      other = (t + 1) % 256;
+
+      // a picked read is unlinked, so it is no longer head
+      dlv_ready_pct = 0;
+      target = beats_taken_count + 1;
+      complete_read(t);
+      wait_beats(target);
+      wait_cycles(24);
+      expect_status(t, 'h16, 'h7f, "picked read waiting on dlv_");
+      dlv_ready_pct = 100;
+      quiesce();
+      expect_status(t, 'h40, 'h7f, "delivered read");
+      expect_read(t, 64, GRANT, t, "only free tag");
+
+      // aborted and delivered, with a release of another tag near the cycle its beat leaves
+      for (int offset = -1; offset <= 1; offset++) begin
+        dlv_ready_pct = 0;
+        config_write(ADDR_ABORT + t, 0);
+        wait_cycles(30);
+        expect_status(t, 'h34, 'h7f, "aborted read waiting on dlv_");
+        id = send_request(KIND_WRITE, 0, 0, ADDR_RELEASE + other, 0);
+        while (!request_cycle.exists(id)) begin
+          @(posedge clk);
+        end
+        dlv_open_at = request_cycle[id] + release_delay + offset;
+        wait_result(id);
+        quiesce();
+        dlv_open_at = -1;
+        dlv_ready_pct = 100;
+        expect_status(t, 'h20, 'h69, "held read after delivery");
+        expect_read(t, 64, DEFER_TAG, 0, "held tag before its release");
+        config_write(ADDR_RELEASE + t, 0);
+        expect_status(t, 'h40, 'h7f, "held read after its release");
+        expect_read(t, offset < 1 ? 64 : 128, GRANT, t, "released tag");
+      end
+
+      // aborted after its first beat, delivered and released
+      target = beats_taken_count + 1;
+      send_beat(t, 0, 0);
+      tag_next_beat[t] = 1;
+      wait_beats(target);
+      config_write(ADDR_ABORT + t, 0);
+      quiesce();
+      expect_status(t, 'h20, 'h69, "held read with one beat after delivery");
+      config_write(ADDR_RELEASE + t, 0);
+      expect_status(t, 'h40, 'h7f, "held read with one beat after its release");
+
+      // released while its last beat waits on dlv_
+      expect_read(t, 128, GRANT, t, "tag after its release");
+      dlv_ready_pct = 0;
+      config_write(ADDR_ABORT + t, 0);
+      wait_cycles(30);
+      expect_status(t, 'h34, 'h7f, "aborted read waiting on dlv_");
+      config_write(ADDR_RELEASE + t, 0);
+      expect_status(t, 'h14, 'h7f, "released read waiting on dlv_");
+      expect_read(t, 64, DEFER_TAG, 0, "released tag before its last beat");
+      dlv_ready_pct = 100;
+      quiesce();
+      expect_status(t, 'h40, 'h7f, "released read after its last beat");
+
+      // keep the tag taken for the next step
+      expect_read(t, 64, GRANT, t, "tag refill");
+    end
+    exact_admission = 1'b0;
+    for (int t = 0; t < 256; t++) begin
+      complete_read(t);
+    end
+    quiesce();
+  endtask
+
+  // abort sequences of the message model, with the engine keeping the rule
+  task automatic abort_replays();
+    int tag;
+    int target;
+    exact_admission = 1'b1;
+
+    // last beat held back until the ACK of the abort, then sent and dropped
+    tag = lowest_free_tag();
+    expect_read(1, 64, GRANT, tag, "abort replay");
+    config_write(ADDR_ABORT + tag, 0);
+    target = beats_taken_count + 1;
+    send_beat(tag, 0, 0);
+    tag_next_beat[tag] = 1;
+    wait_beats(target);
+    quiesce();
+    expect_status(tag, 'h20, 'h69, "aborted read delivered, beat after the ACK");
+    expect_read(1, 64, GRANT, tag + 1, "read after the abort of a held tag");
+    complete_read(tag + 1);
+    quiesce();
+    config_write(ADDR_RELEASE + tag, 0);
+    expect_status(tag, 'h40, 'h7f, "released tag");
+    expect_read(1, 64, GRANT, tag, "read after the release");
+    complete_read(tag);
+    quiesce();
+
+    // abort of a read whose last beat has arrived has no effect
+    expect_read(1, 64, GRANT, tag, "abort replay");
+    complete_read(tag);
+    quiesce();
+    config_write(ADDR_ABORT + tag, 0);
+    expect_status(tag, 'h40, 'h7f, "abort of a delivered read");
+    expect_read(1, 128, GRANT, tag, "read after the abort of a delivered read");
+    target = beats_taken_count + 1;
+    send_beat(tag, 0, 0);
+    tag_next_beat[tag] = 1;
+    wait_beats(target);
+    config_write(ADDR_ABORT + tag, 0);
+    quiesce();
+    config_write(ADDR_RELEASE + tag, 0);
+    quiesce();
+    expect_status(tag, 'h40, 'h7f, "aborted read with one beat, released");
+    exact_admission = 1'b0;
+  endtask
+
+  task automatic test_tags();
+    arm();
+    tag_sweep();
+    abort_replays();
+    final_checks();
+  endtask
+
+  // reads of one QP in consecutive admit slots, and one read alone
+  task automatic qp_burst();
+    int ids[$];
+    int first;
+    exact_admission = 1'b1;
+    exact_registers = 1'b1;
+    first = lowest_free_tag();
+    expect_read(12, 64, GRANT, first, "read alone");
+    complete_read(first);
+    quiesce();
+    expect_register(ADDR_FREE, 1024, 'h7ff, "free cells after one read");
+    expect_status(first, 'h40, 'h7f, "tag of one read after its delivery");
+    for (int i = 0; i < 8; i++) begin
+      ids.push_back(send_request(KIND_READ, 12, 64 * (1 + i % 3), 0, 0));
+    end
+    wait_result(ids[$]);
+    quiesce();
+    expect_register(ADDR_ALPHA + 12, 2 | 1 << 8 | qp_cells(12) << 16, 'h07ff_ffff, "QP after reads in consecutive admit slots");
+    if (qp_cells(12) != 15) begin
+      fail($sformatf("QP 12 holds %0d cells after its burst, 15 expected", qp_cells(12)));
+    end
+    for (int i = 7; i >= 0; i--) begin
+      complete_read(result_tag[ids[i]]);
+    end
+    quiesce();
+    expect_register(ADDR_ALPHA + 12, 2, 'h07ff_ffff, "QP after its reads are delivered");
+    exact_admission = 1'b0;
+    exact_registers = 1'b0;
+  endtask
+
+  // reads that take every cell but one of each bank, all cells taken from the queues
+  task automatic fill_banks(int first_qp);
+    int tag;
+    int target;
+    target = beats_taken_count;
+    for (int i = 0; i < 16; i++) begin
+      config_write(ADDR_ALPHA + first_qp + i, 4);
+      tag = lowest_free_tag();
+      expect_read(first_qp + i, i < 15 ? 4096 : 3840, GRANT, tag, "bank fill");
+      for (int k = 0; k + 1 < tag_cells[tag]; k++) begin
+        send_beat(tag, 64 * k, 0);
+        target++;
+      end
+      tag_next_beat[tag] = tag_cells[tag] - 1;
+    end
+    wait_beats(target);
+    quiesce();
+  endtask
+
+  // One-cell reads that start in one bank, each on its own QP, with 3-cell
+  // reads between them, and 8-cell reads whose next cell is in that bank.
+  // Only beats into that bank are sent, so the bank is written in every
+  // cycle, each delivery read of it stages the write that meets it, and a
+  // staged single is read out while the bank is still busy. The beats of
+  // long reads leave the tag record free for delivery.
+  task automatic staging_burst(int bank, int count, int long_pct, int ready_pct, int chunk, int gap);
+    int singles[$];
+    int longs[$];
+    int others[$];
+    int tag;
+    int target;
+    int next;
+    int blocker;
+    exact_admission = 1'b1;
+    config_write(ADDR_ALPHA + 202, 4);
+    blocker = lowest_free_tag();
+    expect_read(203, 1024, GRANT, blocker, "staging blocker");
+    others.push_back(blocker);
+    for (int i = 0; i < count; i++) begin
+      tag = lowest_free_tag();
+      expect_read(202, 512, GRANT, tag, "staging long read");
+      longs.push_back(tag);
+    end
+    while (start_bank_model != bank) begin
+      tag = lowest_free_tag();
+      expect_read(200, 64, GRANT, tag, "staging pad");
+      others.push_back(tag);
+    end
+    for (int i = 0; i < count; i++) begin
+      tag = lowest_free_tag();
+      expect_read(128 + i, 64, GRANT, tag, "staging single");
+      singles.push_back(tag);
+      tag = lowest_free_tag();
+      expect_read(201, 192, GRANT, tag, "staging filler");
+      others.push_back(tag);
+    end
+    exact_admission = 1'b0;
+
+    // long reads up to the cell before the bank
+    foreach (longs[i]) begin
+      next = (bank - tag_bank[longs[i]] + 4) % 4;
+      if (next == 0) begin
+        next = 4;
+      end
+      for (int k = 0; k < next; k++) begin
+        send_beat(longs[i], 64 * k, 0);
+      end
+      tag_next_beat[longs[i]] = next;
+    end
+    quiesce();
+
+    // A delivery read that issues at once meets the write of a beat that left
+    // the tag record free, that is a long read's. A full egress buffer ahead
+    // of the burst, random dlv_ready and a random order of beats move the
+    // reads to other cycles, so that singles meet them too.
+    dlv_ready_pct = 0;
+    target = beats_taken_count + 16;
+    complete_read(blocker);
+    wait_beats(target);
+    wait_cycles(30);
+    dlv_ready_pct = ready_pct;
+    for (int i = 0; longs.size() > 0 || singles.size() > 0; i++) begin
+      if (singles.size() == 0 || (longs.size() > 0 && chance(long_pct))) begin
+        tag = longs.pop_front();
+        send_beat(tag, 64 * tag_next_beat[tag], 0);
+        tag_next_beat[tag]++;
+        others.push_back(tag);
+      end else begin
+        complete_read(singles.pop_front());
+      end
+      target++;
+      if (chunk > 0 && i % chunk == chunk - 1) begin
+        wait_beats(target);
+        wait_cycles(gap);
+      end
+    end
+    wait_beats(target);
+    dlv_ready_pct = 100;
+    quiesce();
+    foreach (others[i]) begin
+      complete_read(others[i]);
+    end
+    quiesce();
+  endtask
+
+  task automatic test_staging();
+    arm();
+    for (int bank = 0; bank < 4; bank++) begin
+      staging_burst(bank, 30, 50, 25, 0, 0);
+      staging_burst(bank, 30, 40, 40, 0, 0);
+      staging_burst(bank, 30, 60, 60, 0, 0);
+      staging_burst(bank, 30, 50, 35, 7 + bank, 1);
+    end
+    final_checks();
+  endtask
+
+  task automatic test_queue();
+    int start;
+    int deferred;
+    int ids[$];
+    arm();
+    qp_burst();
+
+    // the last index of a queue is granted, and a bank without a cell defers the read
+    fill_banks(160);
+    exact_admission = 1'b1;
+    exact_registers = 1'b1;
+    expect_register(ADDR_FREE, 4, 'h7ff, "free cells after the fill");
+    for (int b = 0; b < 4; b++) begin
+      expect_register(ADDR_BANK_FREE + b, 1, 'h1ff, "bank free cells after the fill");
+    end
+    start = start_bank_model;
+    expect_read(180, 64, GRANT, lowest_free_tag(), "last cell of the start bank");
+    config_write(ADDR_ALPHA + 181, 4);
+    expect_read(181, 256, DEFER_BANK, 0, "read that needs a cell of a full bank");
+    expect_read(181, 192, GRANT, lowest_free_tag(), "read that avoids the full bank");
+    expect_register(ADDR_BANK_FREE + start, 0, 'h1ff, "full bank");
+    expect_read(182, 64, DEFER_THRESHOLD, 0, "no free cell");
+    exact_registers = 1'b0;
+
+    // cells freed one by one while one-cell reads arrive at the admit rate
+    exact_admission = 1'b0;
+    dlv_ready_pct = 0;
+    for (int i = 0; i < 16; i++) begin
+      config_write(ADDR_ALPHA + 183 + i, 4);
+    end
+    for (int i = 0; i < 48; i++) begin
+      ids.push_back(send_request(KIND_READ, 183 + i % 16, 64, 0, 0));
+    end
+    for (int t = 0; t < 256; t++) begin
+      if (tag_state[t] == TAG_LIVE && tag_qp[t] >= 160 && tag_qp[t] < 176) begin
+        complete_read(t);
+        break;
+      end
+    end
+    for (int i = 0; i < 40; i++) begin
+      dlv_ready_pct = 100;
+      @(posedge clk);
+      dlv_ready_pct = 0;
+      wait_cycles(3);
+    end
+    dlv_ready_pct = 100;
+    wait_result(ids[$]);
+    deferred = 0;
+    foreach (ids[i]) begin
+      if (result_status[ids[i]] == DEFER_QUEUE) begin
+        deferred++;
+      end
+    end
+    $display("queue: %0d of %0d one-cell reads deferred for an empty queue", deferred, ids.size());
     final_checks();
   endtask
 
@@ -1953,6 +2368,9 @@ module rob_tb;
       "backpressure": test_backpressure();
       "banks": test_banks();
       "reset": test_reset();
+      "tags": test_tags();
+      "queue": test_queue();
+      "staging": test_staging();
       default: fail($sformatf("unknown test %s", test_name));
     endcase
     $display("run %s: %0d cycles, %0d reads granted, %0d delivered, %0d forgotten in reset", test_name, cycle, grants, deliveries, forgotten);
