@@ -81,7 +81,8 @@ testbench.
      - Fourth grant condition: the start bank's queue holds an index that the
        tracker does not take in that cycle, else DEFER_QUEUE.
      - ``test=backpressure`` (pool drained with ``dlv_ready`` low, then
-       one-cell requests as it refills)
+       one-cell requests as it refills), ``test=queue`` (cells freed one at
+       a time while reads arrive, DEFER_QUEUE expected)
    * - DR-8
      - Write credits return about four cycles after use, so a bank takes at
        most ``STAGE_DEPTH`` writes in four cycles. Interleaved 1 KiB reads
@@ -118,7 +119,10 @@ testbench.
      - high
      - A read that hits a live entry marks it dead. A dead entry never
        forwards and never writes, and keeps its slot until its drain turn.
-     - ``test=banks``
+     - ``test=staging`` (delivery reads that hit live staged entries). The
+       reuse of an index while its dead entry still waits is not reached
+       from the ports, because a freed index queues behind every other free
+       index of its bank.
    * - DR-12
      - A tag returns to the pool at its last bank read while its beats wait
        in the egress buffer under ``dlv_ready`` low. It is granted again, and
