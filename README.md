@@ -2,24 +2,26 @@
 
 Chilkoot-ROB is the RDMA read reorder buffer of one 400G SmartNIC port, in ASAP7 at 1.0 GHz. It admits read requests from the transport engine against a shared pool of 1,024 cells by a per-QP dynamic threshold, writes out-of-order response beats into four SEC-DED protected banks, and delivers each QP's reads to host DMA in issue order. It is built as the top `rob_top` and the bank partition `rob_bank`, hardened once and placed four times.
 
-![rob_bank after global placement](runs/images/rob_bank_place.png)
+![rob_top after global placement](runs/images/rob_top_place.png)
 
-The picture is the bank after global placement (run `bank_place_1`). The design is not signed off.
+The picture is the top after global placement (run `top_place_1`): the L with the transport engine's notch at the northeast, the four banks, and the top's cells in the top region and the channels. The design is not signed off.
 
 ## Targets and results
 
 | Target | Specification | Measured | Run, commit |
 |---|---|---|---|
-| Sustained workload, one beat in and one out | at least 95% of cycles | 99.90% at `STAGE_DEPTH` 3 (`both_beats_pct`) | bench `test=workload`, 2511a47 |
-| Read latency, issue to `dlv_valid` | at most 9 cycles | 6 cycles by construction, asserted in `rob_egress` (no violation in any bench run) | bench, 2511a47 |
+| Sustained workload, one beat in and one out | at least 95% of cycles | 99.90% at `STAGE_DEPTH` 3 (`both_beats_pct`) | bench `test=workload`, abc3a97 |
+| Read latency, issue to `dlv_valid` | at most 9 cycles | 6 cycles by construction, asserted in `rob_egress` (no violation in any bench run) | bench, abc3a97 |
 | Clock, bank | 1.000 ns at SS, 0.63 V, 100 C | WNS +109.0 ps after global placement, ideal clocks | `bank_place_1`, 2511a47 |
-| Clock, top | 1.000 ns at SS | not placed yet | none |
+| Clock, top | 1.000 ns at SS | WNS -39.0 ps, TNS -69.8 ps after global placement, ideal clocks | `top_place_1`, abc3a97 |
 | Cells per bank | about 22,000 (locked size 44,000) | 9,995 after synthesis | `bank_place_1`, 2511a47 |
-| Top cells of its own | about 16,000 (locked size 32,000) | 69,499 after synthesis | `top_synth_1`, 2511a47 |
+| Top cells of its own | about 16,000 (locked size 32,000) | 69,416 after synthesis | `top_place_1`, abc3a97 |
 | Bank start utilization | 54% | 54.0% at start, 55.5% placed | `bank_place_1`, 2511a47 |
-| SLVT share | at most 32% | not measured on a placed top | none |
+| Outline | an L, notch a quarter | 246.672 x 432.000 um, notch a true quarter; the top's cells fill 70.3% of the L outside the banks | `top_place_1`, abc3a97 |
+| SLVT share | at most 32% | 16.6% in the placed bank; top not measured | `bank_place_1`, 2511a47 |
 | Clock skew through the hierarchy | at most 100 ps | no clock tree yet | none |
 | Static IR drop | at most 3% (2.5% top, 0.5% bank) | not measured | none |
+| Mutants caught | 26 of 30, 14 of 20 in control | top 29 and 19, bank 29 and 19 | CI, abc3a97 |
 
 Timing figures rest on typical-only SRAM views and are estimates.
 
@@ -29,21 +31,25 @@ Closed: nothing is signed off.
 
 Done and checked in CI (`make ci`):
 - the RTL of every unit at full size (`rtl/`), lint-clean
-- the top-level testbench (`tb/rob_tb.sv`, nine runs), which passes on the RTL at both levels; directed cases from the reference model `model/rob_ref.py` in `tests/cases/`
-- mutants at both levels, below their bars (listed in `signoff/pending`)
+- the top-level testbench (`tb/rob_tb.sv`, twelve runs, about 3 s together), which passes on the RTL at both levels; directed cases from the reference model `model/rob_ref.py` in `tests/cases/`
+- mutants at both levels, above their bars
 - rob_bank through synthesis, floorplan, scan stitching, power grid and global placement, held to the floorplan and scan targets by `scripts/check_floorplan.tcl`
-- early sign-off of the placed bank and of the synthesized top (sdc, constrained, exceptions), both passing
+- a scan shift simulation through both chains of the placed bank (`make scan-sim`) and a four-state reset simulation in Icarus (`make reset-xsim`), each with a bad-input target that must fail
+- rob_top through synthesis with the bank's abstract and model, and the early sign-off of the placed bank and of the synthesized top (sdc, constrained, exceptions), both passing
 
 Outside CI:
+- `make top-place` takes the top through floorplan, scan, power grid and global placement (run `top_place_1`)
 - `make model` runs the message and QP pipeline models under rumur; both pass (see `doc/models.rst`)
 - `make rate-depth2` runs the sustained workload at `STAGE_DEPTH` 2
 
 Open, each in `signoff/pending` where sign-off judges it:
-- mutant survivors at both levels, which need sharper bench checks
-- the top floorplan, placement and placed timing; the top's cell count is more than four times the plan's estimate and over the locked size, and its cells need nearly all of the L beside the banks
-- everything after placement: clock tree, routing, GDS, full sign-off, flat timing and the project's own scripts for skew, IR drop, scan shift and the four-state reset simulation
+- the top's placed timing misses by 39 ps on the ingress skid select into the encoders, and two slew violations remain
+- the top's cell count (69,416) is more than four times the plan's estimate and over the locked size; its cells fill 70% of the L beside the banks, so the outline holds only if the count falls
+- everything after placement: clock tree, routing, GDS, full sign-off, flat timing and the project's own scripts for skew, IR drop and the latency on the final netlist
 - the locked planned sizes (`cells` = 44,000 for `rob_bank` and 32,000 for `rob_top`) are twice the specification's estimates of 22,000 per bank and 16,000 for the top's own cells; this stands as the row `cells_limit`
 - one QP streaming one-cell reads reaches one read in six cycles, against the plan's expectation of about one in four
+- surviving mutants: in the bank, a dead staged entry drained as live survives because reusing an index while its dead entry waits is not reached from the ports; in the top, a write hold that fires without a read costs a bubble but no data, and `unlink_done` stuck high changes nothing after reset
+- the four-state reset simulation runs on a netlist that Yosys flattens from the RTL, because Icarus cannot read some of the RTL (struct patterns, properties) directly
 
 ## Documents
 
@@ -57,7 +63,7 @@ Open, each in `signoff/pending` where sign-off judges it:
 
     make test
 
-This runs the function checks of both levels (`signoff run --only lock,design,bench,mutants`), the bank flow through global placement with its floorplan check, and the early sign-off of both levels. `.ci/run` calls the same target.
+This runs the function checks of both levels (`signoff run --only lock,design,bench,mutants`), the bank flow through global placement with its floorplan check and scan shift simulation, the four-state reset simulation, the top synthesis, and the early sign-off of both levels, in about 8 minutes. `.ci/run` calls the same target.
 
 ## Tools
 
