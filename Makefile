@@ -50,6 +50,15 @@ scan-sim: bank-place
 scan-sim-bad: bank-place
 	BUILD_DIR=$(BUILD_DIR) FLOW_HOME=$(FLOW_HOME) scripts/scan_shift_sim.sh --wrong-length --expect-fail
 
+# congestion regions of a placed level from a trial global route
+.PHONY: bank-congestion top-congestion
+
+bank-congestion: bank-place
+	$(call orfs,rob_bank) run RUN_SCRIPT=$(FLOW_DIR)/scripts/congestion.tcl RUN_LOG_NAME_STEM=congestion
+
+top-congestion: top-place
+	$(call orfs,rob_top) run RUN_SCRIPT=$(FLOW_DIR)/scripts/congestion.tcl RUN_LOG_NAME_STEM=congestion
+
 -include flow/flow.mk
 -include flow/top.mk
 -include flow/bank_back.mk
