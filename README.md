@@ -39,13 +39,16 @@ Done and checked in CI (`make ci`):
 
 Outside CI:
 - `make top-place` takes the top through floorplan, scan, power grid and global placement (run `top_place_1`)
+- `make bank-cts` builds the bank's clock tree and repairs setup and hold (run `bank_grt_1`); `make bank-congestion` and `make top-congestion` report the congestion regions of a trial global route
 - `make model` runs the message and QP pipeline models under rumur; both pass (see `doc/models.rst`)
 - `make rate-depth2` runs the sustained workload at `STAGE_DEPTH` 2
 
 Open, each in `signoff/pending` where sign-off judges it:
 - the top's placed timing misses by 39 ps on the ingress skid select into the encoders, and two slew violations remain
 - the top's cell count (69,416) is more than four times the plan's estimate and over the locked size; its cells fill 70% of the L beside the banks, so the outline holds only if the count falls
-- everything after placement: clock tree, routing, GDS, full sign-off, flat timing and the project's own scripts for skew, IR drop and the latency on the final netlist
+- the bank's trial global route ends with 36,798 overflow, most of it over the macro columns, whose views block M1 to M4 (run `bank_grt_1`); the bank floorplan must change before routing, so there is no routed database, GDS, views or full sign-off at either level
+- the bench fails on the synthesized bank netlist in a full sign-off run ("bank read data does not match the issued read"); not yet analysed
+- flat timing and the project's own scripts for skew, IR drop, channel widths and the latency on the final netlist wait for routed databases
 - the locked planned sizes (`cells` = 44,000 for `rob_bank` and 32,000 for `rob_top`) are twice the specification's estimates of 22,000 per bank and 16,000 for the top's own cells; this stands as the row `cells_limit`
 - one QP streaming one-cell reads reaches one read in six cycles, against the plan's expectation of about one in four
 - surviving mutants: in the bank, a dead staged entry drained as live survives because reusing an index while its dead entry waits is not reached from the ports; in the top, a write hold that fires without a read costs a bubble but no data, and `unlink_done` stuck high changes nothing after reset
