@@ -11,6 +11,7 @@ The picture is the top after global placement (run `top_place_1`): the L with th
 | Target | Specification | Measured | Run, commit |
 |---|---|---|---|
 | Sustained workload, one beat in and one out | at least 95% of cycles | 99.90% at `STAGE_DEPTH` 3 (`both_beats_pct`) | bench `test=workload`, abc3a97 |
+| Sustained workload at `STAGE_DEPTH` 2 | at least 95% of cycles | 99.91% | `make rate-depth2`, cec9733 |
 | Read latency, issue to `dlv_valid` | at most 9 cycles | 6 cycles by construction, asserted in `rob_egress` (no violation in any bench run) | bench, abc3a97 |
 | Clock, bank | 1.000 ns at SS, 0.63 V, 100 C | WNS +109.0 ps after global placement, ideal clocks | `bank_place_1`, 2511a47 |
 | Clock, top | 1.000 ns at SS | WNS -39.0 ps, TNS -69.8 ps after global placement, ideal clocks | `top_place_1`, abc3a97 |
