@@ -55,9 +55,13 @@ scan-sim-bad: bank-place
 
 bank-congestion: bank-place
 	$(call orfs,rob_bank) run RUN_SCRIPT=$(FLOW_DIR)/scripts/congestion.tcl RUN_LOG_NAME_STEM=congestion
+	scripts/congestion_map.py $(BUILD_DIR)/rob_bank/place/congestion.rpt $(BUILD_DIR)/rob_bank/floorplan/floorplan.txt \
+	  $(BUILD_DIR)/rob_bank/place/rob_bank_congestion.png
 
 top-congestion: top-place
 	$(call orfs,rob_top) run RUN_SCRIPT=$(FLOW_DIR)/scripts/congestion.tcl RUN_LOG_NAME_STEM=congestion
+	scripts/congestion_map.py $(BUILD_DIR)/rob_top/place/congestion.rpt $(BUILD_DIR)/rob_top/floorplan/floorplan.txt \
+	  $(BUILD_DIR)/rob_top/place/rob_top_congestion.png
 
 -include flow/flow.mk
 -include flow/top.mk

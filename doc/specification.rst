@@ -1253,6 +1253,16 @@ Timing uses 5% on-chip variation. The fakeregfile macros have a typical
 view only, so their cell delays are derated by 10% instead, and timing
 figures of paths through them are estimates.
 
+Every input is driven by a BUFx4 cell, because the transport engine, host DMA
+and the banks' neighbours drive these ports from their own registers through
+a buffer of medium strength. Every output carries 4 fF, about a register pin
+and 50 um of wire to the neighbouring block. The scan ports carry test data
+only in shift, where the tester takes half of the 10 ns period; in ``func``
+they keep a nominal 30% of the period. The bank model in the top is written
+from one corner of the placed bank and is derated by 10% like the memories.
+``rst_n`` is asynchronous and is bounded by a maximum delay into the first
+flip-flop of ``rob_reset_sync`` instead of a port delay.
+
 The delays count from the mean clock arrival at the port registers. Each top
 and bank port is registered at its first or last flip-flop. The bank port
 budgets start at 60% of the period outside the bank and are refined from the

@@ -41,6 +41,14 @@ reserved, ends with overflow on every layer::
     M5              154967         70806           45.69%             1 /  5 / 1680
     Total           689730        431401           62.55%            17 / 17 / 36798
 
+The congestion map below is drawn by ``scripts/congestion_map.py`` from the
+route's congestion report (overflow summed over 2 um squares, yellow low,
+red high; 2,045 squares with overflow, peak 86). It was made by
+``make bank-congestion`` on a clean checkout of commit d0b3bb2, which routes
+the same placement as abc3a97 and gives the same 36,798 overflow.
+
+.. image:: images/rob_bank_congestion.png
+
 About 85% of the overflow lies over the macros, where the horizontal capacity
 is zero: the fakeram views block M1 to M4 over the whole macro and M5 runs
 only vertically, so the only horizontal passage is the band north of the
