@@ -81,8 +81,15 @@ module rob_egress
   beat_t out_source;
   logic out_clock;
   logic out_open;
-  logic out_load;
-  logic transfer;
+  logic out_fill;
+
+  logic sent_valid;
+  logic sent_ready;
+  logic sent_last;
+  logic sent_corrected;
+  logic sent_error;
+  logic [7:0] sent_tag;
+  logic beat_sent;
 
   // return alignment, cycles 1 to 3
   assign issue_info = '{tag: issue_tag, qp: issue_qp, offset: issue_offset, last: issue_last, bytes: issue_bytes};
@@ -153,12 +160,11 @@ module rob_egress
   // The output register is the buffer's head and the FIFO holds the other
   // entries. A beat takes the output register directly when the FIFO is
   // empty, so an idle channel adds no cycle.
-  assign transfer = dlv_valid & dlv_ready;
   assign out_open = !dlv_valid || dlv_ready;
+  assign out_fill = !fifo_empty || check_valid;
   assign fifo_empty = fifo_count == 4'd0;
   assign fifo_pop = out_open && !fifo_empty;
   assign fifo_push = check_valid && !(out_open && fifo_empty);
-  assign out_load = out_open && (!fifo_empty || check_valid);
 
   always_comb begin
     if (fifo_empty) begin
@@ -193,7 +199,10 @@ module rob_egress
   end
 
   for (genvar e = 0; e < FIFO_DEPTH; e++) begin : g_entry
-    assign fifo_load[e] = fifo_push && write_pointer == 4'(e);
+    // A checked beat is written at the write pointer whenever it may have to
+    // wait, also when it then bypasses the FIFO, so that dlv_ready stays off
+    // the clock gate enables.
+    assign fifo_load[e] = check_valid && (dlv_valid || !fifo_empty) && write_pointer == 4'(e);
 
     rob_clock_gate u_gate (
       .clk(clk),
@@ -211,15 +220,19 @@ module rob_egress
     assign fifo_entry[e] = entry;
   end
 
+  // The gate opens whenever a beat waits and dlv_ready only selects the
+  // load, for the same reason.
   rob_clock_gate u_out_gate (
     .clk(clk),
-    .enable(out_load),
+    .enable(out_fill),
     .test_enable(scan_en),
     .gated_clk(out_clock)
   );
 
   always_ff @(posedge out_clock) begin
-    out_beat <= out_source;
+    if (out_open) begin
+      out_beat <= out_source;
+    end
   end
 
   always_ff @(posedge clk) begin
@@ -238,26 +251,30 @@ module rob_egress
   assign dlv_error = out_beat.error;
   assign dlv_data = out_beat.data;
 
-  // credits, retire and counter pulses
+  // registered ready and the beat it applied to
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      egress_credit <= 1'b0;
-      retire_valid <= 1'b0;
-      corrected_pulse <= 1'b0;
-      uncorrectable_pulse <= 1'b0;
+      sent_valid <= 1'b0;
     end else begin
-      egress_credit <= transfer;
-      retire_valid <= transfer && out_beat.info.last;
-      corrected_pulse <= transfer && out_beat.corrected;
-      uncorrectable_pulse <= transfer && out_beat.error;
+      sent_valid <= dlv_valid;
     end
   end
 
   always_ff @(posedge clk) begin
-    if (transfer) begin
-      retire_tag <= out_beat.info.tag;
-    end
+    sent_ready <= dlv_ready;
+    sent_last <= out_beat.info.last;
+    sent_corrected <= out_beat.corrected;
+    sent_error <= out_beat.error;
+    sent_tag <= out_beat.info.tag;
   end
+
+  // credits, retire and counter pulses
+  assign beat_sent = sent_valid & sent_ready;
+  assign egress_credit = beat_sent;
+  assign retire_valid = beat_sent && sent_last;
+  assign retire_tag = sent_tag;
+  assign corrected_pulse = beat_sent && sent_corrected;
+  assign uncorrectable_pulse = beat_sent && sent_error;
 
   // checks
   // With the buffer empty and the channel open when a beat is issued, the
