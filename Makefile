@@ -69,11 +69,15 @@ top-congestion: top-place
 -include flow/top_back.mk
 -include flow/bank_back.mk
 -include flow/checks.mk
+-include flow/scan_top.mk
 
 # every level to GDS, the full sign-off of each level, and the project's own checks
 .PHONY: signoff top-signoff
 top-signoff: $(BUILD_DIR)/rob_top/final/6_final.gds
 	signoff run signoff/rob_top.toml --out $(BUILD_DIR)/signoff/rob_top
 
-signoff: bank-signoff top-signoff
+signoff:
+	$(MAKE) bank-signoff
+	$(MAKE) top-bank-views
+	$(MAKE) top-signoff
 	$(MAKE) checks

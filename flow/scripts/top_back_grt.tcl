@@ -44,8 +44,15 @@ repair_timing -setup -setup_margin 10 -repair_tns 100 -verbose
 
 # hold with scan_en free, as after the tree
 unset_case_analysis [get_ports scan_en]
+# The hold buffers of the kit (HB1 to HB4) give several times the delay of a
+# BUFx2 in one cell; the platform bars them with every other xp cell.
+unset_dont_use [get_lib_cells {*/HB1xp67_ASAP7_75t_* */HB2xp67_ASAP7_75t_* */HB3xp67_ASAP7_75t_* */HB4xp67_ASAP7_75t_*}]
 repair_timing -hold -hold_margin 5 -max_buffer_percent 40 -verbose
 set_case_analysis 0 [get_ports scan_en]
+
+# Hold buffers on an input's shared stem (gnt_ready after the tree) lengthen
+# its setup paths, so setup is repaired once more after hold.
+repair_timing -setup -setup_margin 5 -repair_tns 100 -verbose
 global_route -start_incremental
 detailed_placement
 global_route -end_incremental \

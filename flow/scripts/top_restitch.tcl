@@ -41,7 +41,27 @@ for {set chain 0} {$chain < $chains} {incr chain} {
     puts $report "  [$flop getName]"
   }
   set port [$block findBTerm "scan_out\[$chain\]"]
+  set old_end [$port getNet]
   $port disconnect
   $port connect $previous
+
+  # Timing-driven placement may have buffered the old link to the port and
+  # given its last net the port's name, which would clash with the port in a
+  # netlist. The buffers that now drive nothing are removed and the net
+  # that is left is renamed.
+  while {$old_end ne "NULL" && [llength [$old_end getBTerms]] == 0 && [llength [$old_end getITerms]] == 1} {
+    set driver [$old_end getFirstOutput]
+    if {$driver eq "NULL" || ![string match BUF* [[[$driver getInst] getMaster] getName]]} {
+      break
+    }
+    set buffer [$driver getInst]
+    set upstream [[$buffer findITerm A] getNet]
+    odb::dbInst_destroy $buffer
+    odb::dbNet_destroy $old_end
+    set old_end $upstream
+  }
+  if {$old_end ne "NULL" && [$old_end getName] eq [$port getName] && [llength [$old_end getBTerms]] == 0} {
+    $old_end rename "scan_link_$chain"
+  }
 }
 close $report
