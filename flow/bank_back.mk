@@ -32,7 +32,8 @@ $(BANK_DIR)/route/5_1_grt.odb: $(BANK_DIR)/cts/4_cts.odb $(FLOW_DIR)/scripts/ban
 $(BANK_DIR)/route/5_2_route.odb: $(BANK_DIR)/route/5_1_grt.odb $(FLOW_DIR)/scripts/bank_route.tcl
 	$(call bank_stage,bank_route,route)
 
-# threshold swaps on the routed bank for the last setup misses
+# threshold swaps on the routed bank for the last setup misses, then buffers
+# and a partial route for any hold or electrical miss left
 $(BANK_DIR)/route/5_2_route.spef: $(BANK_DIR)/route/5_2_route.odb $(FLOW_DIR)/scripts/bank_extract.tcl
 	$(call bank_stage,bank_extract,eco)
 
@@ -64,4 +65,4 @@ bank-signoff: $(BANK_DIR)/final/6_final.gds $(BANK_VIEWS_FINAL)/rob_bank_ff.lib
 .PHONY: bank-final-image
 bank-final-image: $(BANK_DIR)/final/6_final.odb
 	LEVEL_DIR=$(BANK_DIR) DESIGN_NAME=rob_bank IMAGE_STAGE=final QT_QPA_PLATFORM=offscreen \
-	  openroad -exit -no_init -no_splash -threads 1 $(FLOW_DIR)/scripts/image.tcl
+	  taskset -c $(BANK_CPUS) openroad -exit -no_init -no_splash -threads 1 $(FLOW_DIR)/scripts/image.tcl
