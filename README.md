@@ -2,9 +2,9 @@
 
 Chilkoot-ROB is the RDMA read reorder buffer of one 400G SmartNIC port, in ASAP7 at 1.0 GHz. It admits read requests from the transport engine against a shared pool of 1,024 cells by a per-QP dynamic threshold, writes out-of-order response beats into four SEC-DED protected banks, and delivers each QP's reads to host DMA in issue order. It is built as the top `rob_top` and the bank partition `rob_bank`, hardened once and placed four times.
 
-![rob_bank routed](runs/images/rob_bank_final_2.png)
+![rob_bank routed](runs/images/rob_bank_final_3.png)
 
-The picture is the routed bank (run `bank_route_2`): the six macros in one row along the south edge, the logic band above them, and the pins in the northeast corner. The design is not signed off.
+The picture is the routed bank (run `bank_route_3`): the six macros in one row along the south edge, the logic band above them, and the pins in the northeast corner. The bank partition is signed off; the top is not.
 
 ## Targets and results
 
@@ -13,17 +13,17 @@ The picture is the routed bank (run `bank_route_2`): the six macros in one row a
 | Sustained workload, one beat in and one out | at least 95% of cycles | 99.91% at `STAGE_DEPTH` 3 (`both_beats_pct`) | bench `test=workload` in the bank's sign-off, 210c91f |
 | Sustained workload at `STAGE_DEPTH` 2 | at least 95% of cycles | 99.91% | `make rate-depth2`, cec9733 |
 | Read latency, issue to `dlv_valid` | at most 9 cycles | 6 cycles, asserted in `rob_egress`; 6 cycles on all 10 beats in a gate-level simulation of the synthesized top with the routed bank netlist (`scripts/latency_netlist.sh`) | bench, 022e01a; `bank_route_2`, 6673ea9 |
-| Clock, bank | 1.000 ns at SS, 0.63 V, 100 C; hold at FF | routed, after the threshold-swap ECO: sign-off setup +5.0 ps at SS, hold +0.5 ps at FF, in both modes | `bank_route_2`, 6673ea9 |
-| Clock, top | 1.000 ns at SS | +33.6 ps placed, ideal clocks; -99.9 ps after the clock tree | `top_place_2`, `top_cts_1`, 06f42e3 |
-| Cells per bank | about 22,000 (locked size 44,000) | 9,989 after synthesis, 14,558 placed with the tree and hold buffers | `bank_route_2`, 6673ea9 |
-| Top cells of its own | about 16,000 (locked size 32,000) | 67,712 after synthesis | `top_place_2`, 06f42e3 |
+| Clock, bank | 1.000 ns at SS, 0.63 V, 100 C; hold at FF | routed, after the ECO: sign-off setup +17.1 ps at SS, hold +6.7 ps at FF, in both modes | `bank_route_3`, 870d6a2 |
+| Clock, top | 1.000 ns at SS | -17.1 ps placed, ideal clocks; -64.4 ps after the clock tree and repair, from `gnt_ready` through a hold buffer | `top_place_3`, `top_cts_2`, db229c0 |
+| Cells per bank | about 22,000 (locked size 44,000) | 9,989 after synthesis, 14,912 routed with the tree and hold buffers | `bank_route_3`, 870d6a2 |
+| Top cells of its own | about 16,000 (locked size 32,000) | 68,723 after synthesis | `top_place_3`, db229c0 |
 | Bank start utilization | 54% | 54.0% (58.0% routed) | `bank_floorplan_2`, 092f966 |
-| Outline | an L, notch a quarter; plain channels at most 12 um | 271.5 x 457.4 um with the old bank, hub channels 37 um wide to carry the bank pins; the plain channel 11.88 um | `top_place_2`, 06f42e3 |
+| Outline | an L, notch a quarter; plain channels at most 12 um | 282.7 x 433.6 um with the routed bank, hub channels 26.7 um (x) and 47.5 um (y) wide to carry the bank pins; the plain channel 11.88 um | `top_place_3`, db229c0 |
 | SLVT share | at most 32% | 13.5% in the routed bank of run `bank_route_1`, 7.4% in the placed top (`make slvt`) | `bank_route_1`, 210c91f; `top_place_2`, 06f42e3 |
-| Clock skew | at most 100 ps through the hierarchy | 47.3 ps inside the bank (sign-off); through the hierarchy not measured | `bank_route_2`, 6673ea9 |
-| Static IR drop | at most 3% (2.5% top, 0.5% bank) | bank 0.36% (VDD) and 0.33% (VSS) with straps every 2.16 um, 0.90% with straps every 5.4 um; top not measured | `bank_route_2`, 6673ea9; `bank_route_1`, 210c91f |
-| Bank DRC and LVS | clean | DRC 0 violations; LVS passes (metal traced to the cells' pins, since the kit has no LVS deck) | `bank_route_2`, 6673ea9 |
-| Bank electrical | Liberty's and the SDC's limits | one slew 15.6 ps over, one capacitance 0.53 fF over | `bank_route_2`, 6673ea9 |
+| Clock skew | at most 100 ps through the hierarchy | 61.6 ps inside the bank (sign-off); at the top's tree the bank clock pins lie within 15 ps of their aim by the bank's model, through the hierarchy not measured | `bank_route_3`, 870d6a2; `top_cts_2`, db229c0 |
+| Static IR drop | at most 3% (2.5% top, 0.5% bank) | bank 0.361% (VDD) and 0.333% (VSS) with straps every 2.16 um, 0.90% with straps every 5.4 um; top not measured | `bank_route_3`, 870d6a2; `bank_route_1`, 210c91f |
+| Bank DRC and LVS | clean | DRC 0 violations; LVS passes (metal traced to the cells' pins, since the kit has no LVS deck) | `bank_route_3`, 870d6a2 |
+| Bank electrical | Liberty's and the SDC's limits | pass; worst slew 317 ps against 320 ps, worst capacitance 16.46 fF against 23.04 fF | `bank_route_3`, 870d6a2 |
 | Coverage | 90% of lines and branches | top 99.81% and 99.51% | CI, 022e01a |
 | Mutants caught | 26 of 30, 14 of 20 in control | bank 30 and 19; top 29 and 19 | CI, 022e01a |
 
@@ -31,7 +31,7 @@ Timing figures rest on typical-only SRAM views and are estimates.
 
 ## Closed and open
 
-Closed: nothing is signed off.
+Closed: the bank partition `rob_bank` is signed off (`signoff run signoff/rob_bank.toml`: SIGNOFF PASS, 27 checks, run `bank_route_3` on commit 870d6a2, figures in `runs/signoff.csv`). The top is not signed off.
 
 Done and checked in CI (`make ci`):
 - the RTL of every unit at full size (`rtl/`), lint-clean
@@ -42,14 +42,13 @@ Done and checked in CI (`make ci`):
 - rob_top through synthesis with the bank's abstract and model, and the early sign-off of the placed bank and of the synthesized top
 
 Outside CI:
-- `make bank-final bank-views bank-signoff` takes the bank from placement through clock tree, global and detailed route, the threshold-swap ECO (`make bank-eco`), GDS and the SS, TT and FF views, each written in a session of its own, to its full sign-off (runs `bank_route_1`, `bank_route_2`)
+- `make bank-final bank-views bank-signoff` takes the bank from placement through clock tree, global and detailed route, the ECO (`make bank-eco`: threshold swaps, then hold and electrical buffers with a partial route), GDS and the SS, TT and FF views, each written in a session of its own, to its full sign-off (runs `bank_route_1` to `bank_route_3`)
 - `make top-place top-cts` takes the top through placement and clock tree (runs `top_place_2`, `top_cts_1`)
 - the project's own checks in `flow/checks.mk` (`make checks`): flat timing, bank port budgets at the four instances, skew through the hierarchy, SLVT share, utilization and channels, the sum of the two levels' IR drop, and the latency on a gate-level netlist, each with a `-bad` target that must fail
 - `make model` runs the message and QP pipeline models under rumur; both pass (see `doc/models.rst`)
 - `make signoff` is meant to rebuild both levels to GDS and run sign-off and the checks; the top part has not run
 
 Open, each in `signoff/pending` where sign-off judges it:
-- the bank's full sign-off fails only on electrical: one slew 15.6 ps over its limit at an output buffer and one capacitance 0.53 fF over on a macro address bit, each of which needs a buffer and another route (run `bank_route_2`); its figures are recorded in `runs/signoff.csv`
 - the top is not routed: its global route leaves 4,014 overflow at the `rsp_` entry and at the inner corner (run `top_grt_1`); its views come from the earlier bank outline
 - the top misses setup by 99.9 ps after the clock tree, from `dlv_ready` through logic into the egress clock-gate enables; as the sender's ready input, `dlv_ready` must reach the output register in the same cycle, so the plan's rule that every port is registered at its first flip-flop cannot hold for it without changing the `dlv_` protocol; a `rob_egress` variant that keeps it off the clock-gate enables passes the bench but has not been timed
 - the hub channels are 37 um wide, sized from the bank pins they must carry; only the channel between `u_bank1` and `u_bank2` is a plain 12 um channel

@@ -19,3 +19,4 @@ that rests on them is an estimate.
 | [bank_route_2](bank_route_2.rst) | rob_bank | 6673ea9 | routed, ECO, GDS, views, full sign-off (FAIL: electrical only) | +5.0 ps (sign-off, SS) | 0 | +0.5 ps FF | 0 | 0 | 14,558 cells, 58.0%, IR 0.36% |
 | [top_place_3](top_place_3.rst) | rob_top | db229c0 | global placement, with the routed bank | -17.1 ps | -62.6 ps | +11.0 ps | not routed | not run | 68,723 cells, 40.3% of the L outside the banks |
 | [top_cts_2](top_cts_2.rst) | rob_top | db229c0 | clock tree and repair | -64.4 ps | -2,751.8 ps | +10.9 ps SS, +0.2 ps FF | not routed | not run | 76,925 um2, 7,046 hold buffers |
+| [bank_route_3](bank_route_3.rst) | rob_bank | 870d6a2 | routed, buffering ECO, GDS, views, full sign-off (PASS) | +17.1 ps (sign-off, SS) | 0 | +6.7 ps FF | 0 | 0 | 14,912 cells, 58.2%, IR 0.361% |
