@@ -31,14 +31,14 @@ write_bank_views = mkdir -p $(BANK_VIEWS) && \
   if [ -f $(BUILD_DIR)/rob_bank/views_final/rob_bank_ff.lib ]; then \
     $(copy_final_views); \
   else \
-    test -f $(BANK_ODB) && $(call write_bank_view,SS) && $(call write_bank_view,FF) && \
+    test -f $(BANK_ODB) && $(call write_bank_view,SS) && $(call write_bank_view,TT) && $(call write_bank_view,FF) && \
       echo $(BANK_ODB) >$(BANK_VIEWS)/source.txt; \
   fi
 
 top-bank-views:
 	$(write_bank_views)
 
-$(BANK_VIEWS)/rob_bank.lef $(BANK_VIEWS)/rob_bank_ss.lib $(BANK_VIEWS)/rob_bank_ff.lib &:
+$(BANK_VIEWS)/rob_bank.lef $(BANK_VIEWS)/rob_bank_ss.lib $(BANK_VIEWS)/rob_bank_tt.lib $(BANK_VIEWS)/rob_bank_ff.lib &:
 	$(write_bank_views)
 
 # the top netlist is loaded with the bank abstract at the end of synthesis

@@ -91,4 +91,8 @@ export PLACE_DENSITY = 0.65
 export TIE_SEPARATION = 0
 
 # global routing, share of each layer's tracks kept back
-export ROUTING_ADJUSTMENTS = M2 0.5 M3 0.4 M4 0.3 M5 0.3 M6 0.15 M7 0.15
+# Near the platform's 0.25. With 0.5 on M2 and 0.4 on M3 the route of run
+# top_cts_2 left 2,267 overflow after three iterations at the inner corner
+# and the hub pin rows, at 33% usage overall; these left 79 after ten.
+export ROUTING_ADJUSTMENTS = M2 0.3 M3 0.25 M4 0.2 M5 0.2 M6 0.1 M7 0.1
+export GRT_ITERATIONS = 12

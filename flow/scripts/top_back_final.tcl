@@ -17,11 +17,13 @@ write_verilog $final/6_final.v
 define_process_corner -ext_model_index 0 X
 extract_parasitics -ext_model_file $::env(RCX_RULES)
 write_spef $final/6_final.spef
+# The parasitics are read ahead of the constraints, so that the port budgets
+# count from the mean clock arrival with extracted wires, as sign-off does.
+read_spef -corner ss $final/6_final.spef
+read_spef -corner ff $final/6_final.spef
 set ::clock_tree_built 1
 read_sdc $::env(SDC_FILE)
 set_false_path -hold -to [get_pins -of_objects [get_cells -filter "ref_name =~ SDFH*"] -filter "name == SE"]
-read_spef -corner ss $final/6_final.spef
-read_spef -corner ff $final/6_final.spef
 report_top_timing $final/timing.txt
 
 # power at the slow corner

@@ -20,24 +20,31 @@ foreach {layer adjustment} $::env(ROUTING_ADJUSTMENTS) {
   set_global_routing_layer_adjustment $layer $adjustment
 }
 
-# global routing
-# A run that ends with overflow stops here, and its database is kept for the
-# congestion map. The router's pin access finds no access point on the
-# fl_credit pin of u_bank0, u_bank1 and u_bank3 (DRT-0073), so it is left to
-# the detailed router until that is mended.
-if {[catch {global_route -congestion_iterations 50 -verbose \
-  -congestion_report_file $::env(LEVEL_DIR)/route/congestion.rpt} message]} {
-  write_db $::env(LEVEL_DIR)/route/5_1_grt_failed.odb
-  error $message
+# The tree's non-default rule (double spacing) is taken off the clock nets.
+# With it, every round of the router's extra iterations that ended with
+# overflow took it off one more gated branch and started the round again,
+# which took an hour after repair.
+foreach net [[ord::get_db_block] getNets] {
+  if {[$net getSigType] eq "CLOCK" && [$net getNonDefaultRule] ne "NULL"} {
+    $net setNonDefaultRule NULL
+  }
 }
+
+# global routing
+# The router's extra iterations took several minutes each once the overflow
+# was down to a few dozen gcell edges, so they are capped, and what is left
+# goes to the detailed router, which is written down with the congestion
+# report.
+global_route -congestion_iterations $::env(GRT_ITERATIONS) -allow_congestion -verbose \
+  -congestion_report_file $::env(LEVEL_DIR)/route/congestion.rpt
 estimate_parasitics -global_routing
 report_top_timing $::env(LEVEL_DIR)/route/timing_grt_before_repair.txt
 
 # repair with global-route parasitics
 repair_design
-global_route -start_incremental
+global_route -start_incremental -allow_congestion
 detailed_placement
-global_route -end_incremental
+global_route -end_incremental -congestion_iterations $::env(GRT_ITERATIONS) -allow_congestion
 estimate_parasitics -global_routing
 
 repair_timing -setup -setup_margin 10 -repair_tns 100 -verbose
@@ -53,9 +60,9 @@ set_case_analysis 0 [get_ports scan_en]
 # Hold buffers on an input's shared stem (gnt_ready after the tree) lengthen
 # its setup paths, so setup is repaired once more after hold.
 repair_timing -setup -setup_margin 5 -repair_tns 100 -verbose
-global_route -start_incremental
+global_route -start_incremental -allow_congestion
 detailed_placement
-global_route -end_incremental \
+global_route -end_incremental -congestion_iterations $::env(GRT_ITERATIONS) -allow_congestion \
   -congestion_report_file $::env(LEVEL_DIR)/route/congestion_after_repair.rpt
 
 # antennas

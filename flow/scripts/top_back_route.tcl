@@ -3,7 +3,9 @@ read_liberty $::env(BANK_LIB)
 read_db $::env(LEVEL_DIR)/route/5_1_grt.odb
 
 # detailed routing on the global routes, M2 to M7 with M1 for pin access
-detailed_route -bottom_routing_layer $::env(MIN_ROUTING_LAYER) -top_routing_layer $::env(MAX_ROUTING_LAYER) \
+set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER) \
+  -clock $::env(MIN_CLK_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER)
+detailed_route \
   -output_drc $::env(LEVEL_DIR)/route/route_drc.rpt \
   -output_maze $::env(LEVEL_DIR)/route/maze.log \
   -droute_end_iter 64 -drc_report_iter_step 10 -verbose 1

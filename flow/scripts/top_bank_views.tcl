@@ -1,7 +1,7 @@
 # One corner is loaded in this session. With several loaded, every timing
 # model gets the slow corner's clock-to-output, which hides hold at the top.
 set corner $::env(VIEW_CORNER)
-set prefix [dict get {SS WC FF BC} $corner]
+set prefix [dict get {SS WC TT TC FF BC} $corner]
 foreach lib [concat $::env(${prefix}_NLDM_LIB_FILES) $::env(ADDITIONAL_LIBS)] {
   read_liberty $lib
 }
