@@ -784,8 +784,16 @@ its error and corrected flags (cycle 5), and loads it into the egress buffer
 (cycle 6). The buffer is the ``dlv_`` output register followed by a FIFO of
 ``EGRESS_DEPTH`` - 1 = 9 entries. A beat goes straight into the output
 register when the FIFO is empty and the register is free or being
-transferred, so an idle channel adds no cycle. The FIFO entries and the
-output register are clock gated on their loads.
+transferred, so an idle channel adds no cycle.
+
+The FIFO entries and the output register are clock gated, and ``dlv_ready``
+reaches none of the gate enables. A clock gate is clocked ahead of its
+flip-flops, so a gate enable behind the 450 ps input budget of ``dlv_ready``
+missed setup by 99.9 ps (run ``top_cts_1``). A checked beat is therefore
+written into the FIFO entry at the write pointer whenever it may have to
+wait, also when it then goes straight to the output register. The output
+register's gate opens whenever a beat waits, and ``dlv_ready`` only selects
+whether the register loads.
 
 In the cycle after a beat is transferred on ``dlv_``, ``rob_egress`` returns
 an egress credit, pulses CORRECTED or UNCORRECTABLE as the beat requires, and
@@ -1695,6 +1703,14 @@ decisions taken in the models.
 A reference model at transaction level gives the outcome of each request
 and beat at the ports. It has no cycle timing, and it writes the directed
 cases of the testbench.
+
+RTL freeze
+----------
+
+The RTL in ``rtl/`` is frozen as of commit df02e57, whose last change keeps
+``dlv_ready`` off the egress clock-gate enables. Both levels were taken to
+layout from that RTL. From the freeze on, an RTL change needs a reason from a
+report, a review or a failing test, and its commit message names that reason.
 
 Results
 -------

@@ -25,7 +25,7 @@ The picture is the routed bank (run `bank_route_3`): the six macros in one row a
 | Bank DRC and LVS | clean | DRC 0 violations; LVS passes (metal traced to the cells' pins, since the kit has no LVS deck) | `bank_route_3`, 870d6a2 |
 | Bank electrical | Liberty's and the SDC's limits | pass; worst slew 317 ps against 320 ps, worst capacitance 16.46 fF against 23.04 fF | `bank_route_3`, 870d6a2 |
 | Coverage | 90% of lines and branches | top 99.81% and 99.51% | CI, 022e01a |
-| Mutants caught | 26 of 30, 14 of 20 in control | bank 30 and 19; top 29 and 19 | CI, 022e01a |
+| Mutants caught | 26 of 30, 14 of 20 in control | bank 30 and 19; top 29 and 19 | CI, 022e01a (bank); sign-off function checks of rob_top, df02e57 (top) |
 
 Timing figures rest on typical-only SRAM views and are estimates.
 
@@ -34,29 +34,31 @@ Timing figures rest on typical-only SRAM views and are estimates.
 Closed: the bank partition `rob_bank` is signed off (`signoff run signoff/rob_bank.toml`: SIGNOFF PASS, 27 checks, run `bank_route_3` on commit 870d6a2, figures in `runs/signoff.csv`). The top is not signed off.
 
 Done and checked in CI (`make ci`):
-- the RTL of every unit at full size (`rtl/`), lint-clean
+- the RTL of every unit at full size (`rtl/`), lint-clean; RTL freeze is declared as of commit df02e57 (see the specification, section RTL freeze)
 - the top-level testbench (`tb/rob_tb.sv`, twelve runs), which passes on the RTL at both levels; directed cases from the reference model `model/rob_ref.py` in `tests/cases/`
 - coverage and mutants at both levels, above their bars
 - rob_bank through synthesis, floorplan, scan insertion, power grid and global placement, with the chains stitched again after placement, held to the floorplan and scan targets by `scripts/check_floorplan.tcl`
 - a scan shift simulation through both chains of the placed bank (`make scan-sim`) and a four-state reset simulation in Icarus (`make reset-xsim`), each with a bad-input target that must fail
-- rob_top through synthesis with the bank's abstract and model, and the early sign-off of the placed bank and of the synthesized top
+- rob_top through synthesis with the bank's abstract and models, and the early sign-off of the placed bank and of the synthesized top
 
 Outside CI:
 - `make bank-final bank-views bank-signoff` takes the bank from placement through clock tree, global and detailed route, the ECO (`make bank-eco`: threshold swaps, then hold and electrical buffers with a partial route), GDS and the SS, TT and FF views, each written in a session of its own, to its full sign-off (runs `bank_route_1` to `bank_route_3`)
-- `make top-place top-cts` takes the top through placement and clock tree (runs `top_place_2`, `top_cts_1`)
-- the project's own checks in `flow/checks.mk` (`make checks`): flat timing, bank port budgets at the four instances, skew through the hierarchy, SLVT share, utilization and channels, the sum of the two levels' IR drop, and the latency on a gate-level netlist, each with a `-bad` target that must fail
+- `make top-place top-cts top-grt` takes the top with the routed bank's views through placement, clock tree and global route (runs `top_place_3`, `top_cts_2`, `top_grt_2`); `make top-route top-final` (detailed route, extraction, GDS) and `make top-signoff` follow
+- a scan shift simulation through all 16 chains of the top, its own eight and two in each bank (`make scan-sim-top`), passes on the placed top of run `top_place_3`, and `make scan-sim-top-bad` fails as it must
+- the project's own checks in `flow/checks.mk` (`make checks`): flat timing, bank port budgets at the four instances, skew through the hierarchy, SLVT share, utilization and channels, the sum of the two levels' IR drop, the latency on a gate-level netlist and the top's scan shift, each with a `-bad` target that must fail; on the signed-off bank and the placed top, SLVT is 13.4% and 6.2% and the latency 6 cycles
 - `make model` runs the message and QP pipeline models under rumur; both pass (see `doc/models.rst`)
-- `make signoff` is meant to rebuild both levels to GDS and run sign-off and the checks; the top part has not run
+- `make signoff` rebuilds both levels to GDS, takes the routed bank's views into the top, and runs sign-off and the checks; its top part has not run to the end
 
 Open, each in `signoff/pending` where sign-off judges it:
-- the top is not routed: its global route leaves 4,014 overflow at the `rsp_` entry and at the inner corner (run `top_grt_1`); its views come from the earlier bank outline
-- the top misses setup by 99.9 ps after the clock tree, from `dlv_ready` through logic into the egress clock-gate enables; as the sender's ready input, `dlv_ready` must reach the output register in the same cycle, so the plan's rule that every port is registered at its first flip-flop cannot hold for it without changing the `dlv_` protocol; a `rob_egress` variant that keeps it off the clock-gate enables passes the bench but has not been timed
-- the hub channels are 37 um wide, sized from the bank pins they must carry; only the channel between `u_bank1` and `u_bank2` is a plain 12 um channel
-- the top's cell count (67,712) is over four times the plan's estimate and over the locked size
+- the top has no detailed route, GDS or sign-off yet: its global route leaves 44 overflow (run `top_grt_2`), and the first detailed route stopped at DRT-0255 on a `req_` pin at the notch edge, whose hold buffer stood in the row just under the notch; the route stage now keeps that row and a strip beside the notch's west edge free of cells
+- the top after global route: setup -63.4 ps at SS on one input (`rsp_offset[6]`, a 345 ps slew after the last legalization) and hold -6.1 ps at FF on scan shift paths (run `top_grt_2`); the top was placed and routed against the views of run `bank_route_2`, whose outline and pins the signed-off bank keeps, but whose insertion delay is 13 ps shorter
+- the top's port inputs have a minimum delay of zero at the mean clock arrival, so every `rsp_` and `req_` input needs about 60 ps of hold delay at SS (7,046 hold buffers after the tree in run `top_cts_2`); `gnt_ready` and `dlv_ready`, the receivers' ready inputs, reach logic ahead of their first register
 - flat timing, port budgets, skew through the hierarchy and the IR sum wait for the routed top
+- the hub channels are 26.7 um and 47.5 um wide, sized from the bank pins they must carry; only the channel between `u_bank1` and `u_bank2` is a plain 12 um channel
+- the top's cell count (68,723) is over four times the plan's estimate and over the locked size
 - the locked planned sizes (`cells` = 44,000 for `rob_bank` and 32,000 for `rob_top`) are twice the specification's estimates of 22,000 per bank and 16,000 for the top's own cells; this stands as the row `cells_limit`
 - one QP streaming one-cell reads reaches one read in six cycles, against the plan's expectation of about one in four
-- surviving mutants: in the bank, `output_load` stuck high changes `rd_data` only in cycles without `rd_data_valid`, which the top never reads; in the top, `unlink_done` stuck high changes nothing after reset
+- surviving mutants, each equivalent by reading of the RTL: in the bank, `output_load` stuck high changes `rd_data` only in cycles without `rd_data_valid`, which the top never reads; in the top, `unlink_done` stuck high changes nothing after reset, and a constant inverted in the release of a delivered tag in `rob_order` leaves `delivered_flag` set on a free tag, which nothing reads before the next grant clears it
 - the four-state reset simulation runs on a netlist that Yosys flattens from the RTL, because Icarus cannot read some of the RTL (struct patterns, properties) directly
 
 ## Documents
