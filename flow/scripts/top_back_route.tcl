@@ -2,6 +2,48 @@ source $::env(FLOW_SCRIPTS)/libraries.tcl
 read_liberty $::env(BANK_LIB)
 read_db $::env(LEVEL_DIR)/route/5_1_grt.odb
 
+# pins on the tracks
+# place_pin keeps the location it is given, which left the top's M6 and M7
+# pins up to 30 nm off their tracks, and the router then found no path to
+# seven of them (DRT-0255). Each pin is moved across its layer's tracks to
+# the nearest one.
+proc nearest_track {grid direction centre} {
+  if {$direction eq "x"} {
+    lassign [$grid getGridPatternX 0] origin count step
+  } else {
+    lassign [$grid getGridPatternY 0] origin count step
+  }
+  return [expr {$origin + round(double($centre - $origin) / $step) * $step}]
+}
+set moved_pins 0
+foreach bterm [[ord::get_db_block] getBTerms] {
+  foreach bpin [$bterm getBPins] {
+    foreach box [$bpin getBoxes] {
+      set layer [$box getTechLayer]
+      set grid [[ord::get_db_block] findTrackGrid $layer]
+      set x0 [$box xMin]
+      set y0 [$box yMin]
+      set x1 [$box xMax]
+      set y1 [$box yMax]
+      if {$x1 - $x0 <= $y1 - $y0} {
+        set shift [expr {[nearest_track $grid x [expr {($x0 + $x1) / 2}]] - ($x0 + $x1) / 2}]
+        set x0 [expr {$x0 + $shift}]
+        set x1 [expr {$x1 + $shift}]
+      } else {
+        set shift [expr {[nearest_track $grid y [expr {($y0 + $y1) / 2}]] - ($y0 + $y1) / 2}]
+        set y0 [expr {$y0 + $shift}]
+        set y1 [expr {$y1 + $shift}]
+      }
+      if {$shift != 0} {
+        odb::dbBox_destroy $box
+        odb::dbBox_create $bpin $layer $x0 $y0 $x1 $y1
+        incr moved_pins
+      }
+    }
+  }
+}
+puts "route: $moved_pins pins moved onto their tracks"
+
 # cells against the notch
 # The router found no path from the req_data[9] pin on the notch edge to the
 # hold buffer below it in the top row (DRT-0255), with the notch's obstruction

@@ -20,7 +20,17 @@ proc place_pin_row {names layer edge start step fixed inward} {
   set depth [expr {4 * $width}]
   set offset [expr {$fixed + $inward * $depth / 2}]
   set position $start
+  set dbu [$tech getDbUnitsPerMicron]
+  set grid [[ord::get_db_block] findTrackGrid [$tech findLayer $layer]]
   foreach name $names {
+    # place_pin keeps the location that it is given, so the pin is put on its
+    # layer's nearest track, without which the router found no path to some
+    if {$edge eq "vertical"} {
+      lassign [$grid getGridPatternY 0] origin count track
+    } else {
+      lassign [$grid getGridPatternX 0] origin count track
+    }
+    set position [expr {($origin + round(($position * $dbu - $origin) / double($track)) * $track) / double($dbu)}]
     if {$edge eq "vertical"} {
       place_pin -pin_name $name -layer $layer -location [list $offset $position] \
         -pin_size [list $depth $width]
