@@ -50,7 +50,7 @@ Outside CI:
 - `make signoff` rebuilds both levels to GDS, takes the routed bank's views into the top, and runs sign-off and the checks; its top part has not run to the end
 
 Open, each in `signoff/pending` where sign-off judges it:
-- the top has no detailed route, GDS or sign-off yet: its global route leaves 44 overflow (run `top_grt_2`), and the first detailed route stopped at DRT-0255 on a `req_` pin at the notch edge, whose hold buffer stood in the row just under the notch; the route stage now keeps that row and a strip beside the notch's west edge free of cells
+- the top has no detailed route, GDS or sign-off yet: its global route leaves 44 overflow (run `top_grt_2`), and the first detailed routes stopped at DRT-0255 on seven `dlv_` and `req_` pins, since 1,280 top pins stood up to 30 nm off their tracks; with the pins on their tracks the route passes those places, and it had not ended when this was written (run `top_route_1`)
 - the top after global route: setup -63.4 ps at SS on one input (`rsp_offset[6]`, a 345 ps slew after the last legalization) and hold -6.1 ps at FF on scan shift paths (run `top_grt_2`); the top was placed and routed against the views of run `bank_route_2`, whose outline and pins the signed-off bank keeps, but whose insertion delay is 13 ps shorter
 - the top's port inputs have a minimum delay of zero at the mean clock arrival, so every `rsp_` and `req_` input needs about 60 ps of hold delay at SS (7,046 hold buffers after the tree in run `top_cts_2`); `gnt_ready` and `dlv_ready`, the receivers' ready inputs, reach logic ahead of their first register
 - flat timing, port budgets, skew through the hierarchy and the IR sum wait for the routed top
