@@ -272,9 +272,38 @@ set file_plan [list \
   u_tag_rec_ram   1 $north_y \
   u_arrival_ram   1 $south_y \
   u_cell_link_ram 2 $north_y]
+# Their M4 pins are squares of 24 nm on the west edge, so like the banks
+# they are moved by whole sites and rows until the pins lie on the top's M4
+# tracks and under its M5 tracks. Off them, the router found no path to four
+# pins of u_cell_link_ram (DRT-0255).
+proc west_pin_centre {master} {
+  foreach mterm [$master getMTerms] {
+    foreach mpin [$mterm getMPins] {
+      set box [$mpin getBBox]
+      if {[$mterm getSigType] eq "SIGNAL" && [$box xMin] == 0} {
+        return [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
+      }
+    }
+  }
+  error "no pin on the west edge of [$master getName]"
+}
+proc place_register_file {name x y} {
+  set block [ord::get_db_block]
+  set dbu [[ord::get_db_tech] getDbUnitsPerMicron]
+  lassign [west_pin_centre [[$block findInst $name] getMaster]] pin_x pin_y
+  set site [[[lindex [$block getRows] 0] getSite] getWidth]
+  set row [[[lindex [$block getRows] 0] getSite] getHeight]
+  set x [expr {round($x * $dbu)}]
+  set y [expr {round($y * $dbu)}]
+  lassign [first_track M5 x] first pitch
+  set x [expr {$x + $site * [on_track [expr {$x + $pin_x}] $site 1 $first $pitch]}]
+  lassign [first_track M4 y] first pitch
+  set y [expr {$y - $row * [on_track [expr {$y + $pin_y}] $row -1 $first $pitch]}]
+  place_fixed $name [expr {$x / double($dbu)}] [expr {$y / double($dbu)}] R0
+}
 foreach {role column y} $file_plan {
   set x [expr {round(($column_x + $column * $column_pitch) / $site_width) * $site_width}]
-  place_fixed [find_register_file $register_files $role] $x $y R0
+  place_register_file [find_register_file $register_files $role] $x $y
 }
 
 # rows and taps
