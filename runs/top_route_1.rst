@@ -1,9 +1,9 @@
 Top detailed route, first starts
 ================================
 
-Stage ``top-route`` on the database of run ``top_grt_2``. Three starts
-stopped in the router's first pass, and the fourth, with the pins on their
-tracks (commit 8bc2311), was still running when this record was written.
+Stage ``top-route`` on the database of run ``top_grt_2``. All four starts
+stopped in the router's first pass, the last with the top's pins on their
+tracks (commit 8bc2311).
 
 First start
 -----------
@@ -49,6 +49,19 @@ stage moves the pins of a database floorplanned before that::
 
     route: 1280 pins moved onto their tracks
 
-The router then passed the workers that had failed. Its first pass reported
-16,312 violations at 60%, and its later passes had not ended when this record
-was written.
+The router then passed the workers that had failed, and at 70% of its first
+pass (20,292 violations) stopped on four nets of the register file
+``u_cell_link_ram``::
+
+    [ERROR DRT-0255] Maze Route cannot find path of net cell_link_rdata\[29\] in worker of routeBox ( 203490 183540 ) ( 207480 187530 ).
+    [ERROR DRT-0255] Maze Route cannot find path of net cell_link_waddr\[1\] in worker of routeBox ( 203490 199500 ) ( 207480 203490 ).
+
+The register files' pins are squares of 24 nm on their west edges, and the
+floorplan had put the files on the site grid only, which left their pins 12
+to 24 nm off the top's M4 tracks. Moving a placed file would also move its
+supply stripes off the vias of the power grid, so the fix goes into the
+floorplan: each file now moves by whole sites and rows until its pins lie on
+the M4 tracks and under the M5 tracks, as the banks do. A floorplan with both
+fixes has all 1,242 top pins on their tracks. The top is being built again
+from that floorplan in a folder of its own, and had not reached its route
+when this record was written.

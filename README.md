@@ -18,7 +18,7 @@ The picture is the routed bank (run `bank_route_3`): the six macros in one row a
 | Cells per bank | about 22,000 (locked size 44,000) | 9,989 after synthesis, 14,912 routed with the tree and hold buffers | `bank_route_3`, 870d6a2 |
 | Top cells of its own | about 16,000 (locked size 32,000) | 68,723 after synthesis | `top_place_3`, db229c0 |
 | Bank start utilization | 54% | 54.0% (58.0% routed) | `bank_floorplan_2`, 092f966 |
-| Outline | an L, notch a quarter; plain channels at most 12 um | 282.7 x 433.6 um with the routed bank, hub channels 26.7 um (x) and 47.5 um (y) wide to carry the bank pins; the plain channel 11.88 um | `top_place_3`, db229c0 |
+| Outline | an L, notch a quarter; plain channels at most 12 um | 282.7 x 433.6 um with the routed bank; between the banks 45.9 um (`u_bank0` to `u_bank1`) and 26.4 um (`u_bank0` to `u_bank3`) at the hub, sized to carry the bank pins, and 11.6 um between `u_bank1` and `u_bank2` (`make utilization`, which fails on the two hub channels) | `top_place_3`, db229c0 |
 | SLVT share | at most 32% | 13.5% in the routed bank of run `bank_route_1`, 7.4% in the placed top (`make slvt`) | `bank_route_1`, 210c91f; `top_place_2`, 06f42e3 |
 | Clock skew | at most 100 ps through the hierarchy | 61.6 ps inside the bank (sign-off); at the top's tree the bank clock pins lie within 15 ps of their aim by the bank's model, through the hierarchy not measured | `bank_route_3`, 870d6a2; `top_cts_2`, db229c0 |
 | Static IR drop | at most 3% (2.5% top, 0.5% bank) | bank 0.361% (VDD) and 0.333% (VSS) with straps every 2.16 um, 0.90% with straps every 5.4 um; top not measured | `bank_route_3`, 870d6a2; `bank_route_1`, 210c91f |
@@ -50,11 +50,11 @@ Outside CI:
 - `make signoff` rebuilds both levels to GDS, takes the routed bank's views into the top, and runs sign-off and the checks; its top part has not run to the end
 
 Open, each in `signoff/pending` where sign-off judges it:
-- the top has no detailed route, GDS or sign-off yet: its global route leaves 44 overflow (run `top_grt_2`), and the first detailed routes stopped at DRT-0255 on seven `dlv_` and `req_` pins, since 1,280 top pins stood up to 30 nm off their tracks; with the pins on their tracks the route passes those places, and it had not ended when this was written (run `top_route_1`)
+- the top has no detailed route, GDS or sign-off yet: its global route leaves 44 overflow (run `top_grt_2`), and the first detailed routes stopped at DRT-0255 on seven `dlv_` and `req_` pins, since 1,280 top pins stood up to 30 nm off their tracks; with the pins on their tracks the route passes those places, but then stopped at DRT-0255 on four pins of the register file `u_cell_link_ram`, whose 24 nm pins stood off the top's M4 tracks (run `top_route_1`); the floorplan now puts the register files on the tracks as well, and a top built again from the floorplan with both fixes had not reached its route when this was written
 - the top after global route: setup -63.4 ps at SS on one input (`rsp_offset[6]`, a 345 ps slew after the last legalization) and hold -6.1 ps at FF on scan shift paths (run `top_grt_2`); the top was placed and routed against the views of run `bank_route_2`, whose outline and pins the signed-off bank keeps, but whose insertion delay is 13 ps shorter
 - the top's port inputs have a minimum delay of zero at the mean clock arrival, so every `rsp_` and `req_` input needs about 60 ps of hold delay at SS (7,046 hold buffers after the tree in run `top_cts_2`); `gnt_ready` and `dlv_ready`, the receivers' ready inputs, reach logic ahead of their first register
 - flat timing, port budgets, skew through the hierarchy and the IR sum wait for the routed top
-- the hub channels are 26.7 um and 47.5 um wide, sized from the bank pins they must carry; only the channel between `u_bank1` and `u_bank2` is a plain 12 um channel
+- the hub channels are 45.9 um and 26.4 um wide between the banks, sized from the bank pins they must carry, so `make utilization` fails; only the channel between `u_bank1` and `u_bank2` (11.6 um) is within 12 um
 - the top's cell count (68,723) is over four times the plan's estimate and over the locked size
 - the locked planned sizes (`cells` = 44,000 for `rob_bank` and 32,000 for `rob_top`) are twice the specification's estimates of 22,000 per bank and 16,000 for the top's own cells; this stands as the row `cells_limit`
 - one QP streaming one-cell reads reaches one read in six cycles, against the plan's expectation of about one in four
