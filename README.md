@@ -19,7 +19,7 @@ The picture is the routed bank (run `bank_route_3`): the six macros in one row a
 | Top cells of its own | about 16,000 (locked size 32,000) | 68,723 after synthesis | `top_place_3`, db229c0 |
 | Bank start utilization | 54% | 54.0% (58.0% routed) | `bank_floorplan_2`, 092f966 |
 | Outline | an L, notch a quarter; plain channels at most 12 um | 282.7 x 433.6 um with the routed bank; between the banks 45.9 um (`u_bank0` to `u_bank1`) and 26.4 um (`u_bank0` to `u_bank3`) at the hub, sized to carry the bank pins, and 11.6 um between `u_bank1` and `u_bank2` (`make utilization`, which fails on the two hub channels) | `top_place_3`, db229c0 |
-| SLVT share | at most 32% | 13.5% in the routed bank of run `bank_route_1`, 7.4% in the placed top (`make slvt`) | `bank_route_1`, 210c91f; `top_place_2`, 06f42e3 |
+| SLVT share | at most 32% | 13.4% in the signed-off bank, 6.2% in the placed top (`make slvt`) | `bank_route_3`, 870d6a2; `top_place_3`, db229c0 |
 | Clock skew | at most 100 ps through the hierarchy | 61.6 ps inside the bank (sign-off); at the top's tree the bank clock pins lie within 15 ps of their aim by the bank's model, through the hierarchy not measured | `bank_route_3`, 870d6a2; `top_cts_2`, db229c0 |
 | Static IR drop | at most 3% (2.5% top, 0.5% bank) | bank 0.361% (VDD) and 0.333% (VSS) with straps every 2.16 um, 0.90% with straps every 5.4 um; top not measured | `bank_route_3`, 870d6a2; `bank_route_1`, 210c91f |
 | Bank DRC and LVS | clean | DRC 0 violations; LVS passes (metal traced to the cells' pins, since the kit has no LVS deck) | `bank_route_3`, 870d6a2 |
