@@ -1272,14 +1272,23 @@ from one corner of the placed bank and is derated by 10% like the memories.
 flip-flop of ``rob_reset_sync`` instead of a port delay.
 
 The delays count from the mean clock arrival at the port registers. Each top
-and bank port is registered at its first or last flip-flop. The bank port
-budgets start at 60% of the period outside the bank and are refined from the
-placed top until one bank abstract meets them at all four instances.
+and bank port is registered at its first or last flip-flop, except the
+receivers' ready inputs ``gnt_ready`` and ``dlv_ready``, which must reach the
+output register of their channel in the same cycle. Neither reaches a clock
+gate enable. The bank port budgets start at 60% of the period outside the
+bank and are refined from the placed top until one bank abstract meets them
+at all four instances.
 
 The clock enters on the inner edge of the L near the hub. Each bank builds its
-own tree. The top tree drives the four bank clock pins, three of which are at
-the hub, and balances its own flip-flops to the bank pin latency plus the
-bank's internal insertion delay taken from its abstract.
+own tree. The top's tree is built for its flip-flops and clock gates alone.
+Each bank clock pin is then fed by a buffer beside it from a branch buffer of
+its own at the clock port, and is aimed at the mean arrival of the top's
+flip-flops less the bank's insertion delay from its slow-corner model, so
+that the bank's flip-flops and the top's are clocked together. Where the
+bank wires make that aim too early, the rest of the tree is delayed at its
+root. Each register file clock pin gets its own buffer from the tree net
+that suits it, 45 ps ahead of the flip-flops, since the files need about
+50 ps of hold on their inputs.
 
 Scan and clock gating
 ---------------------
