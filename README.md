@@ -14,7 +14,7 @@ The picture is the routed bank (run `bank_route_3`): the six macros in one row a
 | Sustained workload at `STAGE_DEPTH` 2 | at least 95% of cycles | 99.91% | `make rate-depth2`, cec9733 |
 | Read latency, issue to `dlv_valid` | at most 9 cycles | 6 cycles, asserted in `rob_egress`; 6 cycles on all 10 beats in a gate-level simulation of the synthesized top with the routed bank netlist (`scripts/latency_netlist.sh`) | bench, 022e01a; `bank_route_2`, 6673ea9 |
 | Clock, bank | 1.000 ns at SS, 0.63 V, 100 C; hold at FF | routed, after the ECO: sign-off setup +17.1 ps at SS, hold +6.7 ps at FF, in both modes | `bank_route_3`, 870d6a2 |
-| Clock, top | 1.000 ns at SS | -17.1 ps placed, ideal clocks; -64.4 ps after the clock tree and repair, from `gnt_ready` through a hold buffer | `top_place_3`, `top_cts_2`, db229c0 |
+| Clock, top | 1.000 ns at SS | placed again with the pins and register files on the tracks: -16.7 ps with ideal clocks, +14.6 ps at SS after the clock tree and repair (FF hold -1.9 ps); the earlier placement reached -63.4 ps after global route | `top_cts_3`, 18486f6; `top_grt_2`, 7e3c176 |
 | Cells per bank | about 22,000 (locked size 44,000) | 9,989 after synthesis, 14,912 routed with the tree and hold buffers | `bank_route_3`, 870d6a2 |
 | Top cells of its own | about 16,000 (locked size 32,000) | 68,723 after synthesis | `top_place_3`, db229c0 |
 | Bank start utilization | 54% | 54.0% (58.0% routed) | `bank_floorplan_2`, 092f966 |
@@ -50,7 +50,7 @@ Outside CI:
 - `make signoff` rebuilds both levels to GDS, takes the routed bank's views into the top, and runs sign-off and the checks; its top part has not run to the end
 
 Open, each in `signoff/pending` where sign-off judges it:
-- the top has no detailed route, GDS or sign-off yet: its global route leaves 44 overflow (run `top_grt_2`), and the first detailed routes stopped at DRT-0255 on seven `dlv_` and `req_` pins, since 1,280 top pins stood up to 30 nm off their tracks; with the pins on their tracks the route passes those places, but then stopped at DRT-0255 on four pins of the register file `u_cell_link_ram`, whose 24 nm pins stood off the top's M4 tracks (run `top_route_1`); the floorplan now puts the register files on the tracks as well, and a top built again from the floorplan with both fixes had not reached its route when this was written
+- the top has no detailed route, GDS or sign-off yet: its global route leaves 44 overflow (run `top_grt_2`), and the first detailed routes stopped at DRT-0255 on seven `dlv_` and `req_` pins, since 1,280 top pins stood up to 30 nm off their tracks; with the pins on their tracks the route passes those places, but then stopped at DRT-0255 on four pins of the register file `u_cell_link_ram`, whose 24 nm pins stood off the top's M4 tracks (run `top_route_1`); the floorplan now puts the register files on the tracks as well, and a top built again from the floorplan with both fixes meets setup after its clock tree (+14.6 ps, run `top_cts_3`) and was in global route when this was written
 - the top after global route: setup -63.4 ps at SS on one input (`rsp_offset[6]`, a 345 ps slew after the last legalization) and hold -6.1 ps at FF on scan shift paths (run `top_grt_2`); the top was placed and routed against the views of run `bank_route_2`, whose outline and pins the signed-off bank keeps, but whose insertion delay is 13 ps shorter
 - the top's port inputs have a minimum delay of zero at the mean clock arrival, so every `rsp_` and `req_` input needs about 60 ps of hold delay at SS (7,046 hold buffers after the tree in run `top_cts_2`); `gnt_ready` and `dlv_ready`, the receivers' ready inputs, reach logic ahead of their first register
 - flat timing, port budgets, skew through the hierarchy and the IR sum wait for the routed top

@@ -22,3 +22,4 @@ that rests on them is an estimate.
 | [bank_route_3](bank_route_3.rst) | rob_bank | 870d6a2 | routed, buffering ECO, GDS, views, full sign-off (PASS) | +17.1 ps (sign-off, SS) | 0 | +6.7 ps FF | 0 | 0 | 14,912 cells, 58.2%, IR 0.361% |
 | [top_grt_2](top_grt_2.rst) | rob_top | 7e3c176 | global route, repair and fill | -63.4 ps | -63.4 ps | +10.0 ps SS, -6.1 ps FF | 44 after the first route | not run | 77,047 um2 |
 | [top_route_1](top_route_1.rst) | rob_top | 8bc2311 | detailed route, stopped at DRT-0255 in the first pass | not timed | not timed | not timed | 44 (global) | 20,292 at 70% of the first pass | as top_grt_2 |
+| [top_cts_3](top_cts_3.rst) | rob_top | 18486f6 | placement on the tracks, clock tree and repair | +14.6 ps | 0 | +13.4 ps SS, -1.9 ps FF | not routed | not run | 76,796 um2, 7,109 hold buffers |
