@@ -56,16 +56,7 @@ cut_straps_at_pin_edges
 # 1.08 um beside its west edge are kept free of cells, so that every pin there
 # is reached from the rows further in.
 set die [$block getDieArea]
-set notch ""
-foreach obstruction [$block getObstructions] {
-  set box [$obstruction getBBox]
-  if {[$box xMax] == [$die xMax] && [$box yMax] == [$die yMax] && [[$box getTechLayer] getName] eq "M1"} {
-    set notch $box
-  }
-}
-if {$notch eq ""} {
-  error "no notch obstruction found"
-}
+set notch [notch_box]
 set notch_x [$notch xMin]
 set notch_y [expr {[$notch yMin] - round(0.135 * $dbu)}]
 set row [expr {round(0.27 * $dbu)}]
@@ -73,7 +64,44 @@ remove_fillers
 global_route -start_incremental -allow_congestion
 set keep_out [odb::dbBlockage_create $block $notch_x [expr {$notch_y - $row}] [$die xMax] $notch_y]
 set keep_west [odb::dbBlockage_create $block [expr {$notch_x - 4 * $row}] $notch_y $notch_x [$die yMax]]
+
+# cells spread out at the notch corner
+# The port buffers and the hold buffers of the input ports crowd the rows
+# under the notch's inner corner: 91% of the area of a 2.5 um window there
+# against 50 to 70% around it, and global routing overflowed in the gcells
+# at the corner (run top_route_3). Cells within 8 um below the notch's
+# bottom edge (from 6 um west of the corner to 18 um east of it) and within
+# 6 um west of its west edge (up to 15 um above the corner) get one free site
+# on each side while the rows are legalised, and lose it again afterwards.
+proc in_box {box x0 y0 x1 y1} {
+  return [expr {[$box xMin] >= $x0 && [$box xMax] <= $x1 && [$box yMin] >= $y0 && [$box yMax] <= $y1}]
+}
+set um [expr {round($dbu)}]
+set corner_cells {}
+foreach inst [$block getInsts] {
+  set master [$inst getMaster]
+  if {[$master getType] ne "CORE" || [$inst isFixed]} {
+    continue
+  }
+  set box [$inst getBBox]
+  if {[in_box $box [expr {$notch_x - 6 * $um}] [expr {$notch_y - 8 * $um}] [expr {$notch_x + 18 * $um}] $notch_y] ||
+      [in_box $box [expr {$notch_x - 6 * $um}] $notch_y $notch_x [expr {$notch_y + 15 * $um}]]} {
+    lappend corner_cells $inst
+  }
+}
+if {[llength $corner_cells] == 0} {
+  error "no cells found at the notch corner"
+}
+puts "route: [llength $corner_cells] cells spread at the notch corner"
+# (set on the database instances, since names with brackets would be read as
+# patterns by set_placement_padding -instances)
+foreach inst $corner_cells {
+  dpl::set_padding_inst $inst 1 1
+}
 detailed_placement
+foreach inst $corner_cells {
+  dpl::set_padding_inst $inst 0 0
+}
 global_route -end_incremental -congestion_iterations $::env(GRT_ITERATIONS) -allow_congestion
 
 # The end caps and taps stay in the strips, and fill has no pins, so the

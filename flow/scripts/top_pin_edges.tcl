@@ -69,6 +69,58 @@ proc box_in_zone {box zone} {
   return [expr {[$box xMax] > $x0 && [$box xMin] < $x1 && [$box yMax] > $y0 && [$box yMin] < $y1}]
 }
 
+# the notch of the L-shaped die, as its obstruction on M1
+proc notch_box {} {
+  set block [ord::get_db_block]
+  set die [$block getDieArea]
+  foreach obstruction [$block getObstructions] {
+    set box [$obstruction getBBox]
+    if {[$box xMax] == [$die xMax] && [$box yMax] == [$die yMax] && [[$box getTechLayer] getName] eq "M1"} {
+      return $box
+    }
+  }
+  error "no notch obstruction found"
+}
+
+# zones in front of the notch's two port edges
+# The top's ports on the notch's west and bottom edges (about 120 of them and
+# the clock) meet at its inner corner. There the M5 strap pair beside the
+# west edge stood 0.15 um from the M6 pins, and the straps under the bottom
+# edge ended between the M7 pins, with their via stacks' M3 and M4 pads among
+# the port buffers; detailed routing left about a hundred violations within
+# 6 um of the corner after 30 passes (run top_route_3). The zones run along
+# each edge's pins and 0.2 um beyond them, join at the corner, and reach
+# depth into the core.
+proc notch_port_zones {margin depth} {
+  set block [ord::get_db_block]
+  set notch [notch_box]
+  set nx [$notch xMin]
+  set ny [$notch yMin]
+  set west {}
+  set bottom {}
+  foreach bterm [$block getBTerms] {
+    foreach bpin [$bterm getBPins] {
+      foreach box [$bpin getBoxes] {
+        if {[$box xMax] == $nx && [$box yMin] >= $ny} {
+          lappend west [$box yMin] [$box yMax]
+        } elseif {[$box yMax] <= $ny && [$box yMax] > $ny - $depth && [$box xMin] >= $nx} {
+          lappend bottom [$box xMin] [$box xMax]
+        }
+      }
+    }
+  }
+  set zones {}
+  if {[llength $west] > 0} {
+    set top [expr {[tcl::mathfunc::max {*}$west] + $margin}]
+    lappend zones [list [expr {$nx - $depth}] [expr {$ny - $depth}] $nx $top]
+  }
+  if {[llength $bottom] > 0} {
+    set right [expr {[tcl::mathfunc::max {*}$bottom] + $margin}]
+    lappend zones [list [expr {$nx - $depth}] [expr {$ny - $depth}] $right $ny]
+  }
+  return $zones
+}
+
 proc cut_straps_at_pin_edges {} {
   set block [ord::get_db_block]
   set dbu [[ord::get_db_tech] getDbUnitsPerMicron]
@@ -78,6 +130,7 @@ proc cut_straps_at_pin_edges {} {
       lappend zones {*}[pin_edge_zones $inst [expr {round(0.2 * $dbu)}] [expr {round(0.4 * $dbu)}]]
     }
   }
+  lappend zones {*}[notch_port_zones [expr {round(0.2 * $dbu)}] [expr {round(1.0 * $dbu)}]]
   set cut_straps 0
   set cut_shapes 0
   foreach net_name {VDD VSS} {
