@@ -23,7 +23,8 @@ $(TOP_DIR)/cts/4_cts.odb: $(TOP_DIR)/place/3_place.odb $(FLOW_DIR)/scripts/top_b
 	$(call top_stage,top_back_cts,cts)
 
 # global routing, repair, antennas and fill; detailed routing
-$(TOP_DIR)/route/5_1_grt.odb: $(TOP_DIR)/cts/4_cts.odb $(FLOW_DIR)/scripts/top_back_grt.tcl $(TOP_COMMON)
+$(TOP_DIR)/route/5_1_grt.odb: $(TOP_DIR)/cts/4_cts.odb $(FLOW_DIR)/scripts/top_back_grt.tcl \
+  $(FLOW_DIR)/scripts/clock_balance.tcl $(TOP_COMMON)
 	$(call top_stage,top_back_grt,route)
 
 $(TOP_DIR)/route/5_2_route.odb: $(TOP_DIR)/route/5_1_grt.odb $(FLOW_DIR)/scripts/top_back_route.tcl \
@@ -44,8 +45,12 @@ $(TOP_DIR)/route/5_3_eco.odb: $(TOP_DIR)/route/5_2_route.spef $(FLOW_DIR)/script
 # final database, parasitics, reports and GDS
 # The register files have no layout. The bank's GDS is merged once the bank
 # is routed; until then its cell is left empty as well.
-$(TOP_DIR)/final/6_final.odb: $(TOP_DIR)/route/5_3_eco.odb $(FLOW_DIR)/scripts/top_back_final.tcl $(TOP_COMMON)
-	$(call top_stage,top_back_final,final)
+# TOP_FINAL_SOURCE names the routed database that the final stage starts
+# from: the ECO's by default, or the route stage's for a first look at a
+# route before its ECO.
+TOP_FINAL_SOURCE ?= $(TOP_DIR)/route/5_3_eco.odb
+$(TOP_DIR)/final/6_final.odb: $(TOP_FINAL_SOURCE) $(FLOW_DIR)/scripts/top_back_final.tcl $(TOP_COMMON)
+	$(call top_stage,top_back_final,final,FINAL_SOURCE=$(TOP_FINAL_SOURCE))
 
 $(TOP_DIR)/final/6_final.gds: $(TOP_DIR)/final/6_final.odb
 	taskset -c $(TOP_CPUS) $(call orfs,rob_top) do-gds RESULTS_DIR=$(TOP_DIR)/final \
@@ -66,3 +71,22 @@ BANK_POWER_W ?= 0.03747
 .PHONY: top-ir-trial
 top-ir-trial: $(TOP_DIR)/place/3_place.odb $(FLOW_DIR)/scripts/top_ir_trial.tcl $(FLOW_DIR)/scripts/top_pin_edges.tcl
 	export IR_TRIAL_VARIANTS='$(IR_TRIAL_VARIANTS)' BANK_POWER_W=$(BANK_POWER_W) && $(call top_stage,top_ir_trial,ir_trial)
+
+# trial of clock layers and balance steps on the tree stage's database, with
+# global-route parasitics (flow/scripts/top_clock_trial.tcl); the database is
+# not kept
+CLOCK_TRIAL ?= m5_m7_gates_leaves
+CLOCK_TRIAL_LAYERS ?= M5-M7
+CLOCK_TRIAL_BALANCE ?= gates leaves
+CLOCK_TRIAL_ROUNDS ?= 4
+CLOCK_TRIAL_PCT ?= 90
+CLOCK_TRIAL_STEP_PS ?= 10
+CLOCK_TRIAL_CELL ?= BUFx2_ASAP7_75t_L
+.PHONY: top-clock-trial
+top-clock-trial: $(TOP_DIR)/cts/4_cts.odb $(FLOW_DIR)/scripts/top_clock_trial.tcl $(FLOW_DIR)/scripts/clock_balance.tcl
+	mkdir -p $(TOP_DIR)/clock_trial && \
+	taskset -c $(TOP_CPUS) $(call orfs,rob_top) run RUN_SCRIPT=$(FLOW_DIR)/scripts/top_clock_trial.tcl \
+	  RUN_LOG_NAME_STEM=clock_trial_$(CLOCK_TRIAL) TRIAL_NAME=$(CLOCK_TRIAL) CLK_LAYERS=$(CLOCK_TRIAL_LAYERS) \
+	  BALANCE='$(CLOCK_TRIAL_BALANCE)' ROUNDS=$(CLOCK_TRIAL_ROUNDS) PCT=$(CLOCK_TRIAL_PCT) \
+	  STEP_PS=$(CLOCK_TRIAL_STEP_PS) DELAY_CELL=$(CLOCK_TRIAL_CELL) && \
+	cp $(TOP_DIR)/orfs/logs/asap7/rob_top/base/clock_trial_$(CLOCK_TRIAL).log $(TOP_DIR)/clock_trial/

@@ -98,3 +98,11 @@ export TIE_SEPARATION = 0
 # and the hub pin rows, at 33% usage overall; these left 79 after ten.
 export ROUTING_ADJUSTMENTS = M2 0.3 M3 0.25 M4 0.2 M5 0.2 M6 0.1 M7 0.1
 export GRT_ITERATIONS = 12
+# clock on M5 to M7, as the tree stage estimates it, and its branches
+# balanced on the global routes (top_back_grt.tcl, clock_balance.tcl)
+export MIN_CLK_ROUTING_LAYER = M5
+export CLOCK_BALANCE = gates leaves
+export CLOCK_BALANCE_ROUNDS = 4
+export CLOCK_BALANCE_PCT = 90
+export CLOCK_BALANCE_STEP_PS = 10
+export CLOCK_BALANCE_CELL = BUFx2_ASAP7_75t_L

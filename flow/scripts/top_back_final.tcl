@@ -1,6 +1,6 @@
 source $::env(FLOW_SCRIPTS)/top_back_corners.tcl
 source $::env(FLOW_SCRIPTS)/top_back_reports.tcl
-read_db $::env(LEVEL_DIR)/route/5_3_eco.odb
+read_db $::env(FINAL_SOURCE)
 global_connect
 check_placement -verbose
 

@@ -11,9 +11,9 @@ set_dont_use $::env(DONT_USE_CELLS)
 set_false_path -hold -to [get_pins -of_objects [get_cells -filter "ref_name =~ SDFH*"] -filter "name == SE"]
 
 # routing layers
-# Signals use M2 to M7 and the clock M4 to M7. The lower layers keep half
-# their tracks for cell pins and vias. M6 and M7 run mostly over the banks,
-# where they have no pins to reach, and keep less.
+# Signals use M2 to M7 and the clock MIN_CLK_ROUTING_LAYER to M7. The lower
+# layers keep half their tracks for cell pins and vias. M6 and M7 run mostly
+# over the banks, where they have no pins to reach, and keep less.
 set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER) \
   -clock $::env(MIN_CLK_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER)
 foreach {layer adjustment} $::env(ROUTING_ADJUSTMENTS) {
@@ -40,6 +40,28 @@ global_route -congestion_iterations $::env(GRT_ITERATIONS) -allow_congestion -ve
 estimate_parasitics -global_routing
 report_top_timing $::env(LEVEL_DIR)/route/timing_grt_before_repair.txt
 
+# clock branches against the flip-flops, with global-route parasitics
+# The tree stage balances with clock wires estimated as M5 wires. On the
+# global routes of run top_route_3 (clock on M4 to M7) the top's flip-flops
+# spread from 432.9 to 580.8 ps even with the gated branches balanced to
+# their mean (trial top_grt_4), which set the skew through the hierarchy,
+# the hold misses on the port inputs and the port budgets. With the clock on
+# M5 to M7 and delay cells first on the gated branches and then on the leaf
+# nets (trial top_clock_trial_1), the steps in CLOCK_BALANCE run here, each
+# for up to CLOCK_BALANCE_ROUNDS rounds; the report goes to
+# route/clock_balance_grt.txt.
+source $::env(FLOW_SCRIPTS)/clock_balance.tcl
+set balance_report [open $::env(LEVEL_DIR)/route/clock_balance_grt.txt w]
+# insert_buffer legalizes the new cell with the detailed placer, which stops
+# on a floating point error (signal 8) until it has run once in the session
+detailed_placement
+set balance_vals [spread $balance_report start]
+set balance_cells [balance_clock_branches $balance_report $::env(CLOCK_BALANCE) \
+  $::env(CLOCK_BALANCE_ROUNDS) $::env(CLOCK_BALANCE_PCT) $::env(CLOCK_BALANCE_STEP_PS) \
+  $::env(CLOCK_BALANCE_CELL) clockgrt_delay $balance_vals]
+puts $balance_report "$balance_cells delay cells"
+close $balance_report
+
 # bank clock pins against the top's flip-flops, with global-route parasitics
 # The tree stage balances with clock wires estimated as M5 wires. On the
 # global routes of the top the flip-flops' mean arrival came out 447.9 ps,
@@ -48,83 +70,6 @@ report_top_timing $::env(LEVEL_DIR)/route/timing_grt_before_repair.txt
 # 22.8 ps ahead of its aim. Each bank pin that is early by more than 12 ps
 # gets delay buffers ahead of its own clock buffer until it lies within 12 ps
 # of the flip-flops' mean arrival less the bank's insertion delay.
-# gated branches against the flip-flops' mean, with global-route parasitics
-# The tree stage delays a gated branch that is early on placement estimates.
-# On the global routes the branches lay up to 40.7 ps ahead of the
-# flip-flops' mean (u_ingress.u_beat_gate), which costs hold buffers on
-# every path into them. With GRT_BALANCE_GATES = 1, each branch more than
-# 12 ps ahead gets a delay buffer at its gate's clock input, one a round,
-# four rounds at most (run top_grt_4, a trial: 22 buffers, FF hold TNS
-# -129.7 ps against -744.8 ps without). It is off by default, since the
-# routed top of run top_route_3 was built without it.
-if {[info exists ::env(GRT_BALANCE_GATES)] && $::env(GRT_BALANCE_GATES)} {
-  proc grt_clock_sinks {net} {
-    set sinks {}
-    foreach iterm [$net getITerms] {
-      if {![$iterm isInputSignal]} {
-        continue
-      }
-      set inst [$iterm getInst]
-      set master [[$inst getMaster] getName]
-      if {[string match SDFH* $master]} {
-        lappend sinks [get_pins -of_objects [get_cells [$inst getName]] -filter "name == CLK"]
-      } elseif {[string match BUF* $master]} {
-        set output [[$inst findITerm Y] getNet]
-        if {$output ne "NULL"} {
-          lappend sinks {*}[grt_clock_sinks $output]
-        }
-      }
-    }
-    return $sinks
-  }
-  proc grt_mean_arrival_0 {pins} {
-    set sum 0.0
-    foreach pin $pins {
-      set sum [expr {$sum + [get_property $pin arrival_max_rise]}]
-    }
-    return [expr {$sum / [llength $pins]}]
-  }
-  set gate_report [open $::env(LEVEL_DIR)/route/gates_grt.txt w]
-  set all_flops [get_pins -of_objects [get_cells -filter "ref_name =~ SDFH*"] -filter "name == CLK"]
-  detailed_placement
-  set gate_step 0
-  for {set round 0} {$round < 4} {incr round} {
-    set mean [grt_mean_arrival_0 $all_flops]
-    puts $gate_report [format "round %d: flip-flops at %.1f ps" $round $mean]
-    set loads {}
-    foreach inst [[ord::get_db_block] getInsts] {
-      if {![string match ICG* [[$inst getMaster] getName]]} {
-        continue
-      }
-      set pins [grt_clock_sinks [[$inst findITerm GCLK] getNet]]
-      if {[llength $pins] == 0} {
-        continue
-      }
-      set lag [expr {$mean - [grt_mean_arrival_0 $pins]}]
-      puts $gate_report [format "  %s: %d flip-flops, %.1f ps ahead" [$inst getName] [llength $pins] $lag]
-      if {$lag > 12.0} {
-        lappend loads [get_pins -of_objects [get_cells [$inst getName]] -filter "name == CLK"]
-      }
-    }
-    if {[llength $loads] == 0} {
-      break
-    }
-    global_route -start_incremental -allow_congestion
-    foreach load $loads {
-      insert_buffer -buffer_cell BUFx4_ASAP7_75t_L -load_pins $load \
-        -buffer_name gategrt_delay_$gate_step -net_name gategrt_delay_net_$gate_step
-      incr gate_step
-    }
-    detailed_placement
-    global_route -end_incremental -congestion_iterations $::env(GRT_ITERATIONS) -allow_congestion
-    estimate_parasitics -global_routing
-  }
-  puts $gate_report "$gate_step delay buffers on gated branches"
-  set vals [lsort -real [lmap p $all_flops {get_property $p arrival_max_rise}]]
-  puts $gate_report [format "flip-flops from %.1f to %.1f ps" [lindex $vals 0] [lindex $vals end]]
-  close $gate_report
-}
-
 proc grt_mean_arrival {pins} {
   set sum 0.0
   foreach pin $pins {
