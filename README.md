@@ -4,7 +4,7 @@ Chilkoot-ROB is the RDMA read reorder buffer of one 400G SmartNIC port, in ASAP7
 
 ![rob_bank routed](runs/images/rob_bank_final_4.png)
 
-The picture is the routed bank (run `bank_route_4`): the six macros in one row along the south edge, the logic band above them, and the pins in the northeast corner. The bank partition is signed off; the top was routed to GDS in run `top_route_2` and is not signed off.
+The picture is the routed bank (run `bank_route_4`): the six macros in one row along the south edge, the logic band above them, and the pins in the northeast corner. The bank partition is signed off; the top was routed to GDS in run `top_route_4` (before its ECO) and is not signed off.
 
 ## Targets and results
 
@@ -12,16 +12,16 @@ The picture is the routed bank (run `bank_route_4`): the six macros in one row a
 |---|---|---|---|
 | Sustained workload, one beat in and one out | at least 95% of cycles | 99.91% at `STAGE_DEPTH` 3 (`both_beats_pct`) | bench `test=workload` in the bank's sign-off, 210c91f |
 | Sustained workload at `STAGE_DEPTH` 2 | at least 95% of cycles | 99.91% | `make rate-depth2`, cec9733 |
-| Read latency, issue to `dlv_valid` | at most 9 cycles | 6 cycles, asserted in `rob_egress`; 6 cycles on all 10 beats in a gate-level simulation of the final netlists of the routed top and bank (`make latency-netlist`) | bench, 022e01a; `top_route_2`, 09f8e5b |
+| Read latency, issue to `dlv_valid` | at most 9 cycles | 6 cycles, asserted in `rob_egress`; 6 cycles on all 10 beats in a gate-level simulation of the final netlists of the routed top and bank (`make latency-netlist`) | bench, 022e01a; `top_route_4`, 15e23e5 |
 | Clock, bank | 1.000 ns at SS, 0.63 V, 100 C; hold at FF | routed, after the ECO: sign-off setup +13.0 ps at SS, hold +8.0 ps at FF, in both modes | `bank_route_4`, d3c815f |
-| Clock, top | 1.000 ns at SS | +5.8 ps at SS and +0.6 ps hold at FF after global route and repair; routed and extracted, before its ECO: -30.4 ps at SS (9 endpoints) and -7.3 ps hold at FF (38 endpoints), the same in sign-off's slack check | `top_grt_3`, 18486f6; `top_route_2`, 09f8e5b |
+| Clock, top | 1.000 ns at SS | +1.2 ps at SS and -45.0 ps hold at FF after global route and repair; routed and extracted, before its ECO: -57.6 ps at SS (413 endpoints, input-port paths behind hold cells) and -21.8 ps hold at FF (80 endpoints), the same in sign-off's slack check | `top_route_3`, 9cf24df; `top_route_4`, 15e23e5 |
 | Cells per bank | about 22,000 (locked size 44,000) | 9,989 after synthesis, 14,879 routed with the tree and hold buffers | `bank_route_4`, d3c815f |
-| Top cells of its own | about 16,000 (locked size 32,000) | 68,723 after synthesis; 62,882 buffers and ties aside in the routed top (sign-off's size check, at most 48,000) | `top_place_3`, db229c0; `top_route_2`, 09f8e5b |
+| Top cells of its own | about 16,000 (locked size 32,000) | 68,723 after synthesis; 62,882 buffers and ties aside in the routed top (sign-off's size check, at most 48,000) | `top_place_3`, db229c0; `top_route_4`, 15e23e5 |
 | Bank start utilization | 54% | 54.0% (58.0% routed) | `bank_floorplan_2`, 092f966 |
 | Outline | an L, notch a quarter; plain channels at most 12 um | 282.7 x 433.6 um with the routed bank; between the banks 45.9 um (`u_bank0` to `u_bank1`) and 26.4 um (`u_bank0` to `u_bank3`) at the hub, sized to carry the bank pins, and 11.6 um between `u_bank1` and `u_bank2` (`make utilization`, which fails on the two hub channels) | `top_place_3`, db229c0 |
-| SLVT share | at most 32% | 13.4% in the signed-off bank, 6.4% in the routed top (`make slvt`) | `bank_route_3`, 870d6a2; `top_route_2`, 09f8e5b |
-| Clock skew | at most 100 ps through the hierarchy | 43.9 ps inside the bank (sign-off, run `bank_route_4`); at the top's tree the bank clock pins lie within 15 ps of their aim by the bank's model; on the routed top, sign-off's clocks check reads a port skew of 65.2 ps at SS on one port register against its 50 ps; through the hierarchy 161.0 ps on the routed top (`make skew`) | `bank_route_3`, 870d6a2; `top_cts_3`, 18486f6; `top_route_2`, 09f8e5b |
-| Static IR drop | at most 3% (2.5% top, 0.5% bank) | bank 0.361% (VDD) and 0.333% (VSS) with straps every 2.16 um (`bank_route_4`), 0.90% with straps every 5.4 um; top 9.0% (VSS) and 7.1% (VDD) in sign-off's ir check on the routed top before its ECO, with M5 straps every 5.4 um | `bank_route_3`, 870d6a2; `bank_route_1`, 210c91f; `top_route_2`, 09f8e5b |
+| SLVT share | at most 32% | 13.7% in the signed-off bank, 6.2% in the routed top (`make slvt`) | `bank_route_4`, d3c815f; `top_route_4`, 15e23e5 |
+| Clock skew | at most 100 ps through the hierarchy | 43.9 ps inside the bank (sign-off); on the routed top, sign-off's clocks check reads a port skew of 54.8 ps at SS against 50 ps on the one port register whose clock leaf net the router shorted; through the hierarchy 106.3 ps (`make skew`); the top's flip-flops spread over 120.4 ps at SS on global routes, 47.0 ps with the clock on M5 to M7 and delay cells on the early branches (trial) | `bank_route_4`, d3c815f; `top_route_4`, 15e23e5; `top_clock_trial_1`, 0622f93 |
+| Static IR drop | at most 3% (2.5% top, 0.5% bank) | bank 0.361% (VDD) and 0.333% (VSS) with straps every 2.16 um; top 2.90% (VDD) and 2.09% (VSS) in sign-off's ir check on the routed top before its ECO, with M5 straps in pairs every 2.16 um and M8 and M9 straps every 10 um (7.1% and 9.0% on the old grid, run `top_route_2`); sum 3.26% | `bank_route_4`, d3c815f; `top_route_4`, 15e23e5 |
 | Bank DRC and LVS | clean | DRC 0 violations; LVS passes (metal traced to the cells' pins, since the kit has no LVS deck) | `bank_route_4`, d3c815f |
 | Bank electrical | Liberty's and the SDC's limits | pass; worst slew 300.8 ps against 320 ps, worst capacitance 17.87 fF against 23.04 fF | `bank_route_4`, d3c815f |
 | Coverage | 90% of lines and branches | top 99.81% and 99.51% | CI, 022e01a |
@@ -43,20 +43,20 @@ Done and checked in CI (`make ci`):
 
 Outside CI:
 - `make bank-final bank-views bank-signoff` takes the bank from placement through clock tree, global and detailed route, the ECO (`make bank-eco`: threshold swaps, then hold and electrical buffers with a partial route), GDS and the SS, TT and FF views, each written in a session of its own, to its full sign-off (runs `bank_route_1` to `bank_route_4`)
-- `make top-place top-cts top-grt top-route top-eco top-final` takes the top with the routed bank's views through placement, clock tree, global and detailed route, the ECO, extraction and GDS (runs `top_place_3`, `top_cts_3`, `top_grt_3`, `top_route_2`); `make top-signoff` follows
+- `make top-place top-cts top-grt top-route top-eco top-final` takes the top with the routed bank's views through placement, clock tree, global and detailed route, the ECO, extraction and GDS (runs `top_place_3`, `top_cts_3`, `top_grt_3`, `top_route_2`; the rebuild of runs `top_route_3` and `top_route_4` on the new grid, the latter finished without the ECO by `make top-final TOP_FINAL_SOURCE=build/rob_top/route/5_2_route.odb`); `make top-signoff` follows; `make top-clock-trial` tries clock layers and balance steps on the tree database
 - a scan shift simulation through all 16 chains of the top, its own eight and two in each bank (`make scan-sim-top`), passes on the placed top of run `top_place_3`, and `make scan-sim-top-bad` fails as it must
-- the project's own checks in `flow/checks.mk` (`make checks`): flat timing, bank port budgets at the four instances, skew through the hierarchy, SLVT share, utilization and channels, the sum of the two levels' IR drop, the latency on a gate-level netlist and the top's scan shift, each with a `-bad` target that must fail; on the signed-off bank and the routed top of run `top_route_2`, SLVT is 13.4% and 6.4% and the latency 6 cycles
+- the project's own checks in `flow/checks.mk` (`make checks`): flat timing, bank port budgets at the four instances, skew through the hierarchy, SLVT share, utilization and channels, the sum of the two levels' IR drop, the latency on a gate-level netlist and the top's scan shift, each with a `-bad` target that must fail; on the signed-off bank and the routed top of run `top_route_4`, SLVT is 13.7% and 6.2% and the latency 6 cycles
 - `make model` runs the message and QP pipeline models under rumur; both pass (see `doc/models.rst`)
 - `make signoff` rebuilds both levels to GDS, takes the routed bank's views into the top, and runs sign-off and the checks; its top part has not run to the end
 
 Open, each in `signoff/pending` where sign-off judges it:
-- the top is routed and has a GDS (run `top_route_2`, commit 09f8e5b), but the router left 39 violations, 38 of them where a supply strap beside the register file `u_cell_link_ram` had been cut back at one macro pin edge only; after extraction it missed setup by 30.4 ps at SS and hold by 7.3 ps at FF, and 724 pins broke the 320 ps slew limit (worst 624 ps); a scripted ECO stage on the routed database (`make top-eco`: the strap cut in every zone, threshold swaps, slew, setup and hold repair, and a partial route) brought setup to +11.6 ps and repaired slew and hold, but its detailed route was killed for memory in its first start and was running again when this was written (run `top_eco_1`)
-- sign-off checks run on the routed top before its ECO: equiv, crossings, gatesim (24 of 24), corners and parasitics pass, as do placement, grid and macros on its global-route database; structure passes once the configuration bits that no register has are listed (interface, section Configuration registers); rtl fails on the grant slots `u_admit.slot`, whose four RTL entries synthesis names as two vectors (94 registers unmatched or different, 689 undecided); clocks fails on one port register's skew (65.2 ps at SS against 50 ps) and on two clock pins' slew at TT (69.4 ps against 60 ps); power passes (233.46 mW with the banks); drc, on a sample of 256 of 1,276 windows, fails on the V6 spacing and M6 widths of the grid's M5-to-M8 via stacks (35,958 and 612 markers) and on 10 markers at the register file's pin edge; lvs finds one short (VDD to three register file nets, where the router left its violations); the static IR drop is 9.0% on VSS and 7.1% on VDD against the top's 2.5% (medians 17.9 and 13.8 mV): the top's grid, M5 straps every 5.4 um under the M8 and M9 mesh with nothing on M6 and M7, is too thin, and the rows in front of the banks' pin edges, where the straps are cut back, are fed only along their rails; a trial of grids on the placed top in OpenROAD's own IR analysis (`make top-ir-trial`, run `top_ir_trial_1`) cut the worst drop by three to five times with M5 straps in pairs every 2.16 um and M8 and M9 straps of 2.0 um every 10 um; the flow still builds the old grid, whose stacks need a wider cut pitch as well
-- the top's grid is rebuilt (commit 12de19b): M5 straps in pairs every 2.16 um, M8 and M9 straps of 2.0 um every 10 um, M5-to-M8 via stacks of one column of at most six cuts at 0.1 um pitch (for the V6 spacing and M6 pad widths that the sampled drc of run `top_route_2` found), and no cells in the two rows in front of a pin edge that faces up or down (OpenROAD's IR analysis of this grid as built on the placed top reads 15.5 and 17.7 mV worst on VDD and VSS, against 46.3 and 57.3 mV for the old grid, run `top_ir_trial_2`; sign-off's ir has not run on it); global-route repair keeps 20% of the slew and capacitance limits; the bank clock pins are balanced to the flip-flops on global-route parasitics. The top built with these from the RTL on the new machine (run `top_route_3`) reached global route with +1.2 ps of setup at SS and -45.0 ps of hold at FF (TNS -744.8 ps) after repair, and its detailed route was still running when this was written (53,606 violations after the first pass, 12,041 after the third, against 27,996 and 7,687 in run `top_route_2`); no sign-off figure of the top comes from it yet
-- the top's flip-flops spread over 148 ps at SS on global routes even with the gated branches balanced to their mean (trial `top_grt_4`, behind `GRT_BALANCE_GATES=1`): the spread lies inside the branches and the register tree; this sets the skew through the hierarchy, the hold misses on the port inputs and the port budgets
-- the ECO stages of both levels now start their detailed route again after DRT-1231, with the wires of the named cell's neighbours freed (`flow/scripts/eco_route.tcl`); the bank built from the RTL on a new machine needed it once (run `bank_route_4`)
+- the top is routed on its new grid and has a GDS (run `top_route_4`, route stage of commit 15e23e5 on the global route of run `top_route_3`, final stage straight from the route without an ECO): the router left 18 violations after 40 passes, 13 of them within 1.5 um of the notch's inner corner, where the nets between the hub column and the rows under the notch turn beside the notch's ports (7 shorts between signal nets in the router's report, one of them on a clock leaf net), and 5 M2 spacing errors to the notch's obstruction; cutting the straps along the notch's port edges and spreading the corner's cells took the router from 70 violations at its 30th pass (run `top_route_3`) to 19; the ECO stage has not run on it
+- sign-off in parts on that database (run `top_route_4`): lock, structure, equiv, crossings, gatesim (24 of 24), corners, parasitics, sdc, constrained, exceptions, placement, grid, macros, power and levels pass; open are size (62,882 against 48,000), rtl (the 94 registers of `u_admit.slot`, whose four RTL entries synthesis names as two vectors), slack (setup -57.6 ps at SS on 413 endpoints, input-port paths behind hold cells into registers clocked 36 ps ahead of the mean; hold -21.8 ps at FF on 80), electrical (422 slew violations at SS, none of capacitance), clocks (one port register at 54.8 ps from the mean at SS against 50 ps, and 200.7 ps of clock slew on it, since its leaf net is one of the router's shorts), lvs (the 6 shorts at the notch corner), routing (the router's violations, and 16 shorts of M1 and M2 followpin rails that reach 9 nm into the banks and register files, since the rows start on the macros' edges) and ir; drc is in the run's record
+- static IR drop of the top on the new grid (M5 straps in pairs every 2.16 um, M8 and M9 straps of 2.0 um every 10 um, run `top_route_4`): VDD 2.90% against 2.5% (20.3 mV at the supply pin of `u_tag_rec_ram`; 480 pins over 17.5 mV in the rows between the register files and the notch, 10 um from the nearest M8 VDD strap), VSS 2.09% passes; medians 2.8 and 2.9 mV, against 13.8 and 17.9 mV and 7.1% and 9.0% worst on the old grid; with the bank's 0.361% the sum is 3.26% against 3%
+- the top's clock: its flip-flops spread over 120 ps at SS on global routes (the tree is built with M5 wire estimates); in the routed top 405.9 to 532.6 ps, and the skew through the hierarchy is 106.3 ps against 100 ps (161.0 ps in run `top_route_2`), which sets the hold misses on the port inputs, the setup misses behind their hold cells and the port budgets; with the clock on M5 to M7 and delay cells on the early gated branches and then on the early leaf nets, trial `top_clock_trial_1` brought the spread on global routes to 47.0 ps (2,110 delay cells); the global-route stage now does this (commit 0622f93), and its first run on the tree of run `top_route_3` (`top_grt_5`) has not been routed
+- the ECO stages of both levels start their detailed route again after DRT-1231, with the wires of the named cell's neighbours freed (`flow/scripts/eco_route.tcl`); the bank built from the RTL on a new machine needed it once (run `bank_route_4`)
 - the top's port inputs have a minimum delay of zero at the mean clock arrival, so every `rsp_` and `req_` input needs about 60 ps of hold delay at SS (7,046 hold buffers after the tree in run `top_cts_2`); `gnt_ready` and `dlv_ready`, the receivers' ready inputs, reach logic ahead of their first register
-- the project's checks on the routed top before its ECO (run `top_route_2`): flat timing fails (setup -232 ps at SS on bank inputs whose drivers break the slew limit, hold -21 ps at FF), the bank port budgets fail by up to 0.444 ns, skew through the hierarchy is 161.0 ps against 100 ps (the top's own flip-flops spread over 102 ps), the hub channels fail; SLVT (6.4% in the top) and the read latency on the final netlists (6 cycles) pass; the IR sum waits for a whole sign-off run of the top
+- the project's checks on the routed top before its ECO (run `top_route_4`): flat timing fails (func setup -343 ps at SS from `u_tracker.wr_data` into `u_bank2`'s port registers, hold -10 ps at SS and -35 ps at FF; shift hold -16 ps at FF), the bank port budgets fail by up to 0.476 ns of setup and 0.464 ns of hold, skew through the hierarchy is 106.3 ps against 100 ps, the IR sum is 3.26% against 3%, the hub channels fail; SLVT (13.7% in the bank, 6.2% in the top) and the read latency on the final netlists (6 cycles) pass
 - the hub channels are 45.9 um and 26.4 um wide between the banks, sized from the bank pins they must carry, so `make utilization` fails; only the channel between `u_bank1` and `u_bank2` (11.6 um) is within 12 um
 - the top's cell count (68,723 after synthesis, 62,882 buffers and ties aside in the routed top) is about four times the plan's estimate and over the locked size
 - the locked planned sizes (`cells` = 44,000 for `rob_bank` and 32,000 for `rob_top`) are twice the specification's estimates of 22,000 per bank and 16,000 for the top's own cells; this stands as the row `cells_limit`
