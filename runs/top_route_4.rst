@@ -191,8 +191,8 @@ The rows next to the macros need cutting back in the floorplan stage.
 The project's checks on this database
 -------------------------------------
 
-``make flat-timing port-budgets skew slvt utilization latency-netlist`` on
-this run's final folder with the signed-off bank (run ``bank_route_4``),
+``make flat-timing port-budgets skew slvt utilization latency-netlist
+scan-sim-top`` on this run's final folder with the signed-off bank (run ``bank_route_4``),
 and ``scripts/ir_sum.py`` on the report of the sign-off part that ran ir:
 
 .. list-table::
@@ -220,3 +220,5 @@ and ``scripts/ir_sum.py`` on the report of the sign-off part that ran ir:
      - pass: 6 cycles, on all 10 beats
    * - IR sum
      - fail: 2.899% (top) and 0.361% (bank), 3.261% against 3%
+   * - scan shift through all 16 chains (``make scan-sim-top``)
+     - pass: no chain fails

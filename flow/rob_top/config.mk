@@ -84,6 +84,9 @@ export BANK_SCAN_CHAINS = 2
 # power grid and supply bumps
 export MESH_PITCH = 10
 export MESH_WIDTH = 2.0
+# M8 offset: a VDD strap at y 213.9 to 215.9 um, 1 um under the notch edge,
+# the clearance that pdngen keeps from the notch
+export MESH_OFFSET_M8 = 11.03
 export STRAP_PITCH = 2.16
 export BUMP_PITCH = 50
 export BUMP_SIZE = 16

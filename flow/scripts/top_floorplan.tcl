@@ -307,14 +307,20 @@ foreach {role column y} $file_plan {
 }
 
 # rows and taps
-# Rows reach within one site of every macro, because a keep-out on both sides
-# of a 12 um channel would take a sixth of it. The register files' M4 pins
-# escape over the cells beside them.
+# Rows reach within three sites of every macro's side, because a keep-out
+# on both sides of a 12 um channel would take a sixth of it; with one site,
+# the rails of the channel's rows, which run two sites past their rows,
+# reached 54 nm into the banks at their corners. The register
+# files' M4 pins escape over the cells beside them. Above and below a macro
+# one row is left out: a row that starts on a macro's edge puts its M1 and
+# M2 rail, centred on the edge, 9 nm into the macro, and sign-off's routing
+# check found 16 such shorts to the banks' and register files' obstructions
+# (run top_route_4).
 tapcell -distance 25 \
   -tapcell_master $::env(TAP_CELL_NAME) \
   -endcap_master $::env(TAP_CELL_NAME) \
-  -halo_width_x $site_width \
-  -halo_width_y 0
+  -halo_width_x [expr {3 * $site_width}] \
+  -halo_width_y $row_height
 
 # wide buses
 # The response and delivery buses are spread two tracks apart over the edge

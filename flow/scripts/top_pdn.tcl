@@ -30,7 +30,12 @@ define_pdn_grid -name top -voltage_domains CORE -pins {M8 M9}
 add_pdn_stripe -grid top -layer M1 -width 0.018 -pitch 0.54 -offset 0 -followpins
 add_pdn_stripe -grid top -layer M2 -width 0.018 -pitch 0.54 -offset 0 -followpins
 add_pdn_stripe -grid top -layer M5 -width 0.12 -spacing 0.072 -pitch $::env(STRAP_PITCH) -offset 0.3
-add_pdn_stripe -grid top -layer M8 -width $mesh_width -spacing 1.6 -pitch $mesh_pitch -offset [expr {$mesh_pitch / 4.0}]
+# The M8 straps are offset so that a VDD strap runs whole under the notch's
+# bottom edge: with the M9 straps' offset, the VDD strap there crossed the
+# edge and stopped at the notch's west edge, and the rows between the
+# register files and the notch, fed from the VDD strap 9.5 um below, dropped
+# 2.90% (run top_route_4) while VSS, with a strap among them, dropped 2.09%.
+add_pdn_stripe -grid top -layer M8 -width $mesh_width -spacing 1.6 -pitch $mesh_pitch -offset $::env(MESH_OFFSET_M8)
 add_pdn_stripe -grid top -layer M9 -width $mesh_width -spacing 1.6 -pitch $mesh_pitch -offset [expr {$mesh_pitch / 4.0}]
 add_pdn_connect -grid top -layers {M1 M2}
 add_pdn_connect -grid top -layers {M2 M5}

@@ -44,7 +44,7 @@ Done and checked in CI (`make ci`):
 Outside CI:
 - `make bank-final bank-views bank-signoff` takes the bank from placement through clock tree, global and detailed route, the ECO (`make bank-eco`: threshold swaps, then hold and electrical buffers with a partial route), GDS and the SS, TT and FF views, each written in a session of its own, to its full sign-off (runs `bank_route_1` to `bank_route_4`)
 - `make top-place top-cts top-grt top-route top-eco top-final` takes the top with the routed bank's views through placement, clock tree, global and detailed route, the ECO, extraction and GDS (runs `top_place_3`, `top_cts_3`, `top_grt_3`, `top_route_2`; the rebuild of runs `top_route_3` and `top_route_4` on the new grid, the latter finished without the ECO by `make top-final TOP_FINAL_SOURCE=build/rob_top/route/5_2_route.odb`); `make top-signoff` follows; `make top-clock-trial` tries clock layers and balance steps on the tree database
-- a scan shift simulation through all 16 chains of the top, its own eight and two in each bank (`make scan-sim-top`), passes on the placed top of run `top_place_3`, and `make scan-sim-top-bad` fails as it must
+- a scan shift simulation through all 16 chains of the top, its own eight and two in each bank (`make scan-sim-top`), passes on the final netlist of run `top_route_4`, and `make scan-sim-top-bad` fails as it must
 - the project's own checks in `flow/checks.mk` (`make checks`): flat timing, bank port budgets at the four instances, skew through the hierarchy, SLVT share, utilization and channels, the sum of the two levels' IR drop, the latency on a gate-level netlist and the top's scan shift, each with a `-bad` target that must fail; on the signed-off bank and the routed top of run `top_route_4`, SLVT is 13.7% and 6.2% and the latency 6 cycles
 - `make model` runs the message and QP pipeline models under rumur; both pass (see `doc/models.rst`)
 - `make signoff` rebuilds both levels to GDS, takes the routed bank's views into the top, and runs sign-off and the checks; its top part has not run to the end
