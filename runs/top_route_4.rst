@@ -110,8 +110,9 @@ mutants) are not in these parts; they run in CI on the same RTL.
 
    * - Check
      - Result
-   * - lock, structure, equiv, crossings, corners, parasitics, sdc,
-       constrained, exceptions, placement, grid, macros, power
+   * - lock, structure, equiv, crossings, gatesim (24 of 24), corners,
+       parasitics, sdc, constrained, exceptions, placement, grid, macros,
+       power (234.12 mW with the banks), levels
      - pass
    * - size
      - open: 62,882 cells, buffers and ties aside, against at most 48,000
@@ -140,6 +141,13 @@ mutants) are not in these parts; they run in CI on the same RTL.
    * - ir
      - open: VDD 2.90% (20.3 mV at the pin of ``u_tag_rec_ram``) against
        2.5%; VSS passes at 2.09% (14.6 mV, at ``u_bank3``)
+   * - drc (256 of the die's 1,276 windows, in 61 minutes)
+     - pass: no marker in a judged rule; the V6 spacing and M6 width markers
+       of run ``top_route_2`` (35,958 and 612, in the grid's via stacks) are
+       gone with the new stacks, and so are the 10 M4.AUX.3 markers at the
+       register file's pin edge. Sign-off notes 216,329 markers in 18 rules
+       that stock blocks break too, which it does not judge. The row
+       ``rob_top:drc`` is removed from the pending list
 
 Static IR drop
 --------------
