@@ -1735,6 +1735,15 @@ The RTL in ``rtl/`` is frozen as of commit df02e57, whose last change keeps
 layout from that RTL. From the freeze on, an RTL change needs a reason from a
 report, a review or a failing test, and its commit message names that reason.
 
+Changes since the freeze:
+
+- The grant slots of ``rob_admit`` (``slot``, four entries of
+  ``response_t``) are a packed array. As an unpacked array, synthesis took
+  them for a memory and kept them as two words of two entries each, whose
+  registers sign-off's rtl check could not match to the entries (run
+  ``top_route_4``). The behaviour is unchanged; the routed top of that run
+  still carries the old form.
+
 Results
 -------
 

@@ -526,7 +526,11 @@ module rob_admit
   assign push = decide && !s2_unlink;
 
   // grant channel, every op entered holds a slot until its response leaves
-  response_t slot [GRANT_DEPTH];
+  // The slots are a packed array, so that synthesis keeps each entry as a
+  // register of its own: as an unpacked array it was taken for a memory and
+  // kept as two words of two entries each, whose registers no longer match
+  // the entries (sign-off's rtl check, run top_route_4).
+  response_t [GRANT_DEPTH-1:0] slot;
   logic [GRANT_DEPTH-1:0] slot_valid;
   logic pop;
   logic [GRANT_DEPTH-1:0] shifted_valid;
