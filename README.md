@@ -34,7 +34,7 @@ Timing figures rest on typical-only SRAM views and are estimates.
 Closed: the bank partition `rob_bank` is signed off (`signoff run signoff/rob_bank.toml --record`: SIGNOFF PASS, 27 checks, run `bank_route_4`, built from the RTL with the flow of commit d3c815f, figures in `runs/signoff.csv`; run `bank_route_3` of commit 870d6a2 passed before it). The top is not signed off.
 
 Done and checked in CI (`make ci`):
-- the RTL of every unit at full size (`rtl/`), lint-clean; RTL freeze is declared as of commit df02e57 (see the specification, section RTL freeze)
+- the RTL of every unit at full size (`rtl/`), lint-clean; RTL freeze is declared as of commit df02e57, with one change since: the grant slots of `rob_admit` as a packed array, commit 11efa19, for sign-off's rtl check (see the specification, section RTL freeze)
 - the top-level testbench (`tb/rob_tb.sv`, twelve runs), which passes on the RTL at both levels; directed cases from the reference model `model/rob_ref.py` in `tests/cases/`
 - coverage and mutants at both levels, above their bars
 - rob_bank through synthesis, floorplan, scan insertion, power grid and global placement, with the chains stitched again after placement, held to the floorplan and scan targets by `scripts/check_floorplan.tcl`
@@ -51,7 +51,7 @@ Outside CI:
 
 Open, each in `signoff/pending` where sign-off judges it:
 - the top is routed on its new grid and has a GDS (run `top_route_4`, route stage of commit 15e23e5 on the global route of run `top_route_3`, final stage straight from the route without an ECO): the router left 18 violations after 40 passes, 13 of them within 1.5 um of the notch's inner corner, where the nets between the hub column and the rows under the notch turn beside the notch's ports (7 shorts between signal nets in the router's report, one of them on a clock leaf net), and 5 M2 spacing errors to the notch's obstruction; cutting the straps along the notch's port edges and spreading the corner's cells took the router from 70 violations at its 30th pass (run `top_route_3`) to 19; the ECO stage has not run on it
-- sign-off in parts on that database (run `top_route_4`): lock, structure, equiv, crossings, gatesim (24 of 24), corners, parasitics, sdc, constrained, exceptions, placement, grid, macros, power and levels pass; open are size (62,882 against 48,000), rtl (the 94 registers of `u_admit.slot`, whose four RTL entries synthesis names as two vectors), slack (setup -57.6 ps at SS on 413 endpoints, input-port paths behind hold cells into registers clocked 36 ps ahead of the mean; hold -21.8 ps at FF on 80), electrical (422 slew violations at SS, none of capacitance), clocks (one port register at 54.8 ps from the mean at SS against 50 ps, and 200.7 ps of clock slew on it, since its leaf net is one of the router's shorts), lvs (the 6 shorts at the notch corner), routing (the router's violations, and 16 shorts of M1 and M2 followpin rails that reach 9 nm into the banks and register files, since the rows start on the macros' edges) and ir; drc passes on its sample of 256 of the die's 1,276 windows (the grid's V6 spacing and M6 width markers of run `top_route_2` are gone), so its pending row is removed; the floorplan now keeps rows off the macros' edges and puts a whole M8 VDD strap under the notch (commit d831939, not yet routed)
+- sign-off in parts on that database (run `top_route_4`): lock, structure, equiv, crossings, gatesim (24 of 24), corners, parasitics, sdc, constrained, exceptions, placement, grid, macros, power and levels pass; open are size (62,882 against 48,000), rtl (the 94 registers of `u_admit.slot`, whose four RTL entries synthesis kept as two words of two entries; the slots are now a packed array, commit 11efa19, which the routed top does not carry yet), slack (setup -57.6 ps at SS on 413 endpoints, input-port paths behind hold cells into registers clocked 36 ps ahead of the mean; hold -21.8 ps at FF on 80), electrical (422 slew violations at SS, none of capacitance), clocks (one port register at 54.8 ps from the mean at SS against 50 ps, and 200.7 ps of clock slew on it, since its leaf net is one of the router's shorts), lvs (the 6 shorts at the notch corner), routing (the router's violations, and 16 shorts of M1 and M2 followpin rails that reach 9 nm into the banks and register files, since the rows start on the macros' edges) and ir; drc passes on its sample of 256 of the die's 1,276 windows (the grid's V6 spacing and M6 width markers of run `top_route_2` are gone), so its pending row is removed; the floorplan now keeps rows off the macros' edges and puts a whole M8 VDD strap under the notch (commit d831939, not yet routed)
 - static IR drop of the top on the new grid (M5 straps in pairs every 2.16 um, M8 and M9 straps of 2.0 um every 10 um, run `top_route_4`): VDD 2.90% against 2.5% (20.3 mV at the supply pin of `u_tag_rec_ram`; 480 pins over 17.5 mV in the rows between the register files and the notch, 10 um from the nearest M8 VDD strap), VSS 2.09% passes; medians 2.8 and 2.9 mV, against 13.8 and 17.9 mV and 7.1% and 9.0% worst on the old grid; with the bank's 0.361% the sum is 3.26% against 3%
 - the top's clock: its flip-flops spread over 120 ps at SS on global routes (the tree is built with M5 wire estimates); in the routed top 405.9 to 532.6 ps, and the skew through the hierarchy is 106.3 ps against 100 ps (161.0 ps in run `top_route_2`), which sets the hold misses on the port inputs, the setup misses behind their hold cells and the port budgets; with the clock on M5 to M7 and delay cells on the early gated branches and then on the early leaf nets, trial `top_clock_trial_1` brought the spread on global routes to 47.0 ps (2,110 delay cells); the global-route stage now does this (commit 0622f93), and its first run on the tree of run `top_route_3` (`top_grt_5`) has not been routed
 - the ECO stages of both levels start their detailed route again after DRT-1231, with the wires of the named cell's neighbours freed (`flow/scripts/eco_route.tcl`); the bank built from the RTL on a new machine needed it once (run `bank_route_4`)
