@@ -24,8 +24,8 @@ The picture is the routed bank (run `bank_route_4`): the six macros in one row a
 | Static IR drop | at most 3% (2.5% top, 0.5% bank) | bank 0.361% (VDD) and 0.333% (VSS) with straps every 2.16 um; top 2.90% (VDD) and 2.09% (VSS) in sign-off's ir check on the routed top before its ECO, with M5 straps in pairs every 2.16 um and M8 and M9 straps every 10 um (7.1% and 9.0% on the old grid, run `top_route_2`); sum 3.26% | `bank_route_4`, d3c815f; `top_route_4`, 15e23e5 |
 | Bank DRC and LVS | clean | DRC 0 violations; LVS passes (metal traced to the cells' pins, since the kit has no LVS deck) | `bank_route_4`, d3c815f |
 | Bank electrical | Liberty's and the SDC's limits | pass; worst slew 300.8 ps against 320 ps, worst capacitance 17.87 fF against 23.04 fF | `bank_route_4`, d3c815f |
-| Coverage | 90% of lines and branches | top 99.81% and 99.51% | CI, 022e01a |
-| Mutants caught | 26 of 30, 14 of 20 in control | bank 30 and 19; top 29 and 19 | CI, 022e01a (bank); sign-off function checks of rob_top, df02e57 (top) |
+| Coverage | 90% of lines and branches | top 99.81% and 99.51% | CI, 022e01a; again on 11efa19 |
+| Mutants caught | 26 of 30, 14 of 20 in control | bank 30 and 19; top 29 and 19 | CI, 022e01a (bank); sign-off function checks of rob_top, df02e57 (top); both again in CI on 11efa19 |
 
 Timing figures rest on typical-only SRAM views and are estimates.
 
