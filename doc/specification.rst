@@ -1340,7 +1340,14 @@ on the routed top in run ``top_route_2``; the trial of grids, run
 ``top_ir_trial_1``, chose this one). Each M5-to-M8 via stack has one column of
 at most six cuts at 0.1 um pitch, so that its V5, V6 and V7 cuts keep their
 45 nm spacing and its M6 pads stay under 640 nm and off the even multiples of
-the 32 nm minimum width that the design rules bar.
+the 32 nm minimum width that the design rules bar. The M8 straps are set
+so that a VDD strap runs whole under the notch's bottom edge: one that
+crossed the edge stopped at the notch, and the rows between the register
+files and the notch, 9.5 um from the next VDD strap, dropped 2.90% (run
+``top_route_4``). The M5 straps also stop 1.0 um short of the notch's two
+port edges, over the ports' span and around the inner corner. The top's
+rows keep one row off the top and bottom edges of every macro and three
+sites off its sides, so that no M1 or M2 rail reaches into a macro.
 Where a bank or register file has pins along an edge, the top's M5 straps
 end 0.4 um short of that edge over the pins' span, without via stacks on the
 cut part, so that every pin on its M5 or M4 track can be reached from the
