@@ -159,8 +159,21 @@ global_route -end_incremental -congestion_iterations $::env(GRT_ITERATIONS) -all
   -congestion_report_file $::env(LEVEL_DIR)/route/congestion_after_repair.rpt
 
 # the nets that the hold buffers and the second route lengthened
+# After the delay cells of the clock balance, this repair stopped with
+# RSZ-0074 (a net whose global route reached 11 of its 15 pins) in the first
+# run of that stage (run top_grt_5). On that error every net is routed again
+# from the start and the repair runs once more; a second error stops the
+# stage.
 estimate_parasitics -global_routing
-repair_design -slew_margin 20 -cap_margin 20 -verbose
+if {[catch {repair_design -slew_margin 20 -cap_margin 20 -verbose} message]} {
+  if {![string match "*RSZ-0074*" $message]} {
+    error $message
+  }
+  puts "grt: repair_design stopped ($message); every net is routed again"
+  global_route -congestion_iterations $::env(GRT_ITERATIONS) -allow_congestion
+  estimate_parasitics -global_routing
+  repair_design -slew_margin 20 -cap_margin 20 -verbose
+}
 global_route -start_incremental -allow_congestion
 detailed_placement
 global_route -end_incremental -congestion_iterations $::env(GRT_ITERATIONS) -allow_congestion

@@ -32,3 +32,4 @@ that rests on them is an estimate.
 | [top_ir_trial_2](top_ir_trial_2.rst) | rob_top | 5f687f2 | OpenROAD IR analysis of the new grid on the placed top of top_route_3 | - | - | - | - | - | worst 15.5/17.7 mV VDD/VSS as built (46.3/57.3 on the old grid) |
 | [top_clock_trial_1](top_clock_trial_1.rst) | rob_top | 0622f93 | trial: clock on M5 to M7, delay cells on gated branches then leaf nets (not routed) | not timed | not timed | not timed | - | not run | flip-flop spread at SS 120.4 to 47.0 ps, 2,110 delay cells |
 | [top_route_4](top_route_4.rst) | rob_top | 15e23e5 | detailed route on the new grid (on top_route_3's global route), extraction, GDS without ECO; sign-off in parts | -57.6 ps (sign-off, SS) | -6,775 ps | -21.8 ps FF | 145 (global) | 18 router violations; sampled drc (256 windows) passes | IR 2.90% VDD / 2.09% VSS, 422 slew violations |
+| [top_grt_5](top_grt_5.rst) | rob_top | 0622f93 | global route with the clock on M5 to M7 and its branches balanced, on top_route_3's tree; stopped at RSZ-0074 in the last repair | not read | not read | +2.1 ps after hold repair (7 buffers) | 252 (first route) | not run | 1,263 clock delay cells, spread 109.0 to 57.8 ps |
