@@ -1354,7 +1354,12 @@ cut part, so that every pin on its M5 or M4 track can be reached from the
 channel (run ``top_grt_3``: strap ends and via stacks on those tracks left
 about a hundred routing errors). The two rows in front of a pin edge that
 faces up or down then have no strap along the span, so no cell is placed
-there.
+there. Around the notch's inner corner, from 14 um west to 20 um east and
+from 20 um south to 45 um north of it, every second row is kept free of
+cells: the column between the banks and the notch carries the nets from
+the hub to the upper banks and to the notch's west port edge, and a
+placement that filled it at the target density overflowed 882 times in its
+first global route, 172 with the rows thinned (run ``top_place_4``).
 
 .. list-table:: Macro power used in the IR analysis
    :header-rows: 1

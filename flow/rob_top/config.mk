@@ -94,6 +94,10 @@ export BUMP_SIZE = 16
 # placement
 export PLACE_DENSITY = 0.65
 export TIE_SEPARATION = 0
+# every second row kept free of cells from 14 um west, 20 um south, 45 um
+# north and 20 um east of the notch's inner corner (top_pin_edges.tcl,
+# thin_corner_rows)
+export CORNER_THINNING = 14 20 45 20 2
 
 # global routing, share of each layer's tracks kept back
 # Near the platform's 0.25. With 0.5 on M2 and 0.4 on M3 the route of run

@@ -224,8 +224,6 @@ proc block_rows_at_pin_edges {} {
     }
     foreach zone [pin_edge_zones $inst [expr {round(0.2 * $dbu)}] [expr {round(0.54 * $dbu)}] {bottom top}] {
       lassign $zone x0 y0 x1 y1
-      # one keep-out for each row and each stretch between the fixed tap
-      # cells, which stay where the floorplan put them
       foreach row [$block getRows] {
         set row_box [$row getBBox]
         set ry0 [expr {max($y0, [$row_box yMin])}]
@@ -235,32 +233,81 @@ proc block_rows_at_pin_edges {} {
         if {$ry1 <= $ry0 || $rx1 <= $rx0} {
           continue
         }
-        set fixed {}
-        foreach other [$block getInsts] {
-          if {[$other getPlacementStatus] ni {FIRM LOCKED COVER} || [[$other getMaster] isBlock]} {
-            continue
-          }
-          set box [$other getBBox]
-          if {[$box xMax] > $rx0 && [$box xMin] < $rx1 && [$box yMax] > $ry0 && [$box yMin] < $ry1} {
-            lappend fixed [list [$box xMin] [$box xMax]]
-          }
-        }
-        set start $rx0
-        foreach span [lsort -integer -index 0 $fixed] {
-          lassign $span fx0 fx1
-          if {$fx0 > $start} {
-            odb::dbBlockage_create $block $start $ry0 $fx0 $ry1
-            incr count
-          }
-          set start [expr {max($start, $fx1)}]
-        }
-        if {$start < $rx1} {
-          odb::dbBlockage_create $block $start $ry0 $rx1 $ry1
-          incr count
-        }
+        incr count [block_row_span $row_box $rx0 $rx1 $ry0 $ry1]
       }
     }
   }
   puts "pin edges: $count placement keep-outs in front of pin edges facing up or down"
+  return $count
+}
+
+# keep-outs over the stretch x0 to x1 of one row, between the fixed tap cells,
+# which stay where the floorplan put them; returns their number
+proc block_row_span {row_box rx0 rx1 ry0 ry1} {
+  set block [ord::get_db_block]
+  set fixed {}
+  foreach other [$block getInsts] {
+    if {[$other getPlacementStatus] ni {FIRM LOCKED COVER} || [[$other getMaster] isBlock]} {
+      continue
+    }
+    set box [$other getBBox]
+    if {[$box xMax] > $rx0 && [$box xMin] < $rx1 && [$box yMax] > $ry0 && [$box yMin] < $ry1} {
+      lappend fixed [list [$box xMin] [$box xMax]]
+    }
+  }
+  set count 0
+  set start $rx0
+  foreach span [lsort -integer -index 0 $fixed] {
+    lassign $span fx0 fx1
+    if {$fx0 > $start} {
+      odb::dbBlockage_create $block $start $ry0 $fx0 $ry1
+      incr count
+    }
+    set start [expr {max($start, $fx1)}]
+  }
+  if {$start < $rx1} {
+    odb::dbBlockage_create $block $start $ry0 $rx1 $ry1
+    incr count
+  }
+  return $count
+}
+
+# thinned rows at the notch's inner corner
+# The column between the banks' east edges and the notch is 13 um wide and
+# carries the nets from the hub to the upper banks and to the notch's west
+# port edge; the rows under the notch meet it at the corner. With cells at
+# the placement's target density there, the first global route of run 6
+# overflowed 1,141 times, 700 of them in 40 x 40 um around the corner, mostly
+# on the vertical layers. In the zone (um from the corner: west, south, north,
+# east) one row in every period rows is left free of cells. A partial
+# blockage of 40% maximum density over the same zone stopped detailed
+# placement (DPL-0036).
+proc thin_corner_rows {west south north east period} {
+  set block [ord::get_db_block]
+  set dbu [[ord::get_db_tech] getDbUnitsPerMicron]
+  set notch [notch_box]
+  set x0 [expr {[$notch xMin] - round($west * $dbu)}]
+  set x1 [expr {[$notch xMin] + round($east * $dbu)}]
+  set y0 [expr {[$notch yMin] - round($south * $dbu)}]
+  set y1 [expr {[$notch yMin] + round($north * $dbu)}]
+  set count 0
+  set rows 0
+  foreach row [$block getRows] {
+    set row_box [$row getBBox]
+    set ry0 [$row_box yMin]
+    set ry1 [$row_box yMax]
+    set rx0 [expr {max($x0, [$row_box xMin])}]
+    set rx1 [expr {min($x1, [$row_box xMax])}]
+    if {$ry0 < $y0 || $ry1 > $y1 || $rx1 <= $rx0} {
+      continue
+    }
+    set index [expr {($ry0 - [$notch yMin]) / ($ry1 - $ry0)}]
+    if {$index % $period != 0} {
+      continue
+    }
+    incr count [block_row_span $row_box $rx0 $rx1 $ry0 $ry1]
+    incr rows
+  }
+  puts "corner: $rows row stretches kept free of cells ($count keep-outs) over ($x0 $y0) ($x1 $y1)"
   return $count
 }

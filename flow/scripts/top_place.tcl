@@ -13,6 +13,9 @@ set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER)
 # keep-outs in front of the pin edges that face up or down
 source $::env(FLOW_SCRIPTS)/top_pin_edges.tcl
 block_rows_at_pin_edges
+if {[info exists ::env(CORNER_THINNING)] && $::env(CORNER_THINNING) ne ""} {
+  thin_corner_rows {*}$::env(CORNER_THINNING)
+}
 
 # global placement
 global_placement -timing_driven -routability_driven -density $::env(PLACE_DENSITY)
