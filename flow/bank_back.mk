@@ -22,38 +22,44 @@ bank-final: $(BANK_DIR)/final/6_final.gds
 bank-views: $(BANK_VIEWS_FINAL)/rob_bank_ff.lib
 
 # clock tree and timing repair
-$(BANK_DIR)/cts/4_cts.odb: $(BANK_DIR)/place/3_place.odb $(FLOW_DIR)/scripts/bank_cts.tcl $(BANK_COMMON)
+$(BANK_DIR)/cts/4_cts.odb: $(call content,$(BANK_DIR)/place/3_place.odb \
+  $(FLOW_DIR)/scripts/bank_cts.tcl $(BANK_COMMON))
 	$(call bank_stage,bank_cts,cts)
 
 # global routing, repair and fill; detailed routing
-$(BANK_DIR)/route/5_1_grt.odb: $(BANK_DIR)/cts/4_cts.odb $(FLOW_DIR)/scripts/bank_grt.tcl $(BANK_COMMON)
+$(BANK_DIR)/route/5_1_grt.odb: $(call content,$(BANK_DIR)/cts/4_cts.odb \
+  $(FLOW_DIR)/scripts/bank_grt.tcl $(BANK_COMMON))
 	$(call bank_stage,bank_grt,route)
 
-$(BANK_DIR)/route/5_2_route.odb: $(BANK_DIR)/route/5_1_grt.odb $(FLOW_DIR)/scripts/bank_route.tcl
+$(BANK_DIR)/route/5_2_route.odb: $(call content,$(BANK_DIR)/route/5_1_grt.odb \
+  $(FLOW_DIR)/scripts/bank_route.tcl)
 	$(call bank_stage,bank_route,route)
 
 # threshold swaps on the routed bank for the last setup misses, then buffers
 # and a partial route for any hold or electrical miss left
-$(BANK_DIR)/route/5_2_route.spef: $(BANK_DIR)/route/5_2_route.odb $(FLOW_DIR)/scripts/bank_extract.tcl
+$(BANK_DIR)/route/5_2_route.spef: $(call content,$(BANK_DIR)/route/5_2_route.odb \
+  $(FLOW_DIR)/scripts/bank_extract.tcl)
 	$(call bank_stage,bank_extract,eco)
 
-$(BANK_DIR)/route/5_3_eco.odb: $(BANK_DIR)/route/5_2_route.spef $(FLOW_DIR)/scripts/bank_eco.tcl $(FLOW_DIR)/scripts/eco_route.tcl $(BANK_COMMON)
+$(BANK_DIR)/route/5_3_eco.odb: $(call content,$(BANK_DIR)/route/5_2_route.spef \
+  $(FLOW_DIR)/scripts/bank_eco.tcl $(FLOW_DIR)/scripts/eco_route.tcl $(BANK_COMMON))
 	$(call bank_stage,bank_eco,eco)
 
 # final database, parasitics and GDS
 # The fake macros have no layout, so GDS_ALLOW_EMPTY lets the merge leave them
 # empty. The KLayout technology is written against the final folder, because
 # its LEF paths count from the DEF's folder.
-$(BANK_DIR)/final/6_final.odb: $(BANK_DIR)/route/5_3_eco.odb $(FLOW_DIR)/scripts/bank_final.tcl $(BANK_COMMON)
+$(BANK_DIR)/final/6_final.odb: $(call content,$(BANK_DIR)/route/5_3_eco.odb \
+  $(FLOW_DIR)/scripts/bank_final.tcl $(BANK_COMMON))
 	$(call bank_stage,bank_final,final)
 
-$(BANK_DIR)/final/6_final.gds: $(BANK_DIR)/final/6_final.odb
+$(BANK_DIR)/final/6_final.gds: $(call content,$(BANK_DIR)/final/6_final.odb)
 	taskset -c $(BANK_CPUS) $(call orfs,rob_bank) do-gds RESULTS_DIR=$(BANK_DIR)/final \
 	  LOG_DIR=$(BANK_DIR)/final OBJECTS_DIR=$(BANK_DIR)/final/objects
 
 # hand-off views, one session for each corner
-$(BANK_VIEWS_FINAL)/rob_bank_ff.lib: $(BANK_DIR)/final/6_final.odb $(FLOW_DIR)/scripts/bank_views.tcl \
-  $(PROJECT_DIR)/constraints/rob_bank_func.sdc
+$(BANK_VIEWS_FINAL)/rob_bank_ff.lib: $(call content,$(BANK_DIR)/final/6_final.odb \
+  $(FLOW_DIR)/scripts/bank_views.tcl $(PROJECT_DIR)/constraints/rob_bank_func.sdc)
 	$(call bank_stage,bank_views,views_final,VIEW_CORNER=SS,_ss)
 	$(call bank_stage,bank_views,views_final,VIEW_CORNER=TT,_tt)
 	$(call bank_stage,bank_views,views_final,VIEW_CORNER=FF,_ff)

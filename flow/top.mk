@@ -42,20 +42,25 @@ $(BANK_VIEWS)/rob_bank.lef $(BANK_VIEWS)/rob_bank_ss.lib $(BANK_VIEWS)/rob_bank_
 	$(write_bank_views)
 
 # the top netlist is loaded with the bank abstract at the end of synthesis
-$(TOP_DIR)/synth/1_synth.v: $(BANK_VIEWS)/rob_bank.lef
+$(TOP_DIR)/synth/1_synth.v: $(call content,$(BANK_VIEWS)/rob_bank.lef)
 
 # floorplan, scan, power grid and placement of the top
-$(TOP_DIR)/floorplan/2_1_floorplan.odb: $(TOP_DIR)/synth/1_synth.v $(BANK_VIEWS)/rob_bank_ss.lib \
-  $(FLOW_DIR)/scripts/top_floorplan.tcl $(FLOW_DIR)/scripts/top_pins.tcl
+$(TOP_DIR)/floorplan/2_1_floorplan.odb: $(call content,$(TOP_DIR)/synth/1_synth.v \
+  $(BANK_VIEWS)/rob_bank_ss.lib $(FLOW_DIR)/scripts/top_floorplan.tcl \
+  $(FLOW_DIR)/scripts/top_pins.tcl)
 	$(call stage,rob_top,top_floorplan,floorplan)
 
-$(TOP_DIR)/scan/2_2_scan.odb: $(TOP_DIR)/floorplan/2_1_floorplan.odb $(FLOW_DIR)/scripts/top_scan.tcl
+$(TOP_DIR)/scan/2_2_scan.odb: $(call content,$(TOP_DIR)/floorplan/2_1_floorplan.odb \
+  $(FLOW_DIR)/scripts/top_scan.tcl)
 	$(call stage,rob_top,top_scan,scan)
 
-$(TOP_DIR)/pdn/2_3_pdn.odb: $(TOP_DIR)/scan/2_2_scan.odb $(FLOW_DIR)/scripts/top_pdn.tcl $(FLOW_DIR)/rob_top/config.mk
+$(TOP_DIR)/pdn/2_3_pdn.odb: $(call content,$(TOP_DIR)/scan/2_2_scan.odb \
+  $(FLOW_DIR)/scripts/top_pdn.tcl $(FLOW_DIR)/rob_top/config.mk)
 	$(call stage,rob_top,top_pdn,pdn)
 
-$(TOP_DIR)/place/3_place.odb: $(TOP_DIR)/pdn/2_3_pdn.odb $(FLOW_DIR)/scripts/top_place.tcl $(FLOW_DIR)/scripts/top_restitch.tcl $(FLOW_DIR)/scripts/top_pin_edges.tcl
+$(TOP_DIR)/place/3_place.odb: $(call content,$(TOP_DIR)/pdn/2_3_pdn.odb \
+  $(FLOW_DIR)/scripts/top_place.tcl $(FLOW_DIR)/scripts/top_restitch.tcl \
+  $(FLOW_DIR)/scripts/top_pin_edges.tcl)
 	$(call stage,rob_top,top_place,place)
 
 # layout picture, drawn without a display

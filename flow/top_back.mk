@@ -19,27 +19,30 @@ top-eco: $(TOP_DIR)/route/5_3_eco.odb
 top-final: $(TOP_DIR)/final/6_final.gds
 
 # clock tree and timing repair
-$(TOP_DIR)/cts/4_cts.odb: $(TOP_DIR)/place/3_place.odb $(FLOW_DIR)/scripts/top_back_cts.tcl $(TOP_COMMON)
+$(TOP_DIR)/cts/4_cts.odb: $(call content,$(TOP_DIR)/place/3_place.odb \
+  $(FLOW_DIR)/scripts/top_back_cts.tcl $(TOP_COMMON))
 	$(call top_stage,top_back_cts,cts)
 
 # global routing, repair, antennas and fill; detailed routing
-$(TOP_DIR)/route/5_1_grt.odb: $(TOP_DIR)/cts/4_cts.odb $(FLOW_DIR)/scripts/top_back_grt.tcl \
-  $(FLOW_DIR)/scripts/clock_balance.tcl $(TOP_COMMON)
+$(TOP_DIR)/route/5_1_grt.odb: $(call content,$(TOP_DIR)/cts/4_cts.odb \
+  $(FLOW_DIR)/scripts/top_back_grt.tcl $(FLOW_DIR)/scripts/clock_balance.tcl $(TOP_COMMON))
 	$(call top_stage,top_back_grt,route)
 
-$(TOP_DIR)/route/5_2_route.odb: $(TOP_DIR)/route/5_1_grt.odb $(FLOW_DIR)/scripts/top_back_route.tcl \
-  $(FLOW_DIR)/scripts/top_pin_edges.tcl
+$(TOP_DIR)/route/5_2_route.odb: $(call content,$(TOP_DIR)/route/5_1_grt.odb \
+  $(FLOW_DIR)/scripts/top_back_route.tcl $(FLOW_DIR)/scripts/top_pin_edges.tcl)
 	$(call top_stage,top_back_route,route)
 
 # ECO on the routed top: extraction in a session of its own (the bank's
 # script serves both levels), then threshold swaps, slew, setup and hold
 # repair, the straps at the pin edges and a partial route of the nets that
 # changed or that the router's report names
-$(TOP_DIR)/route/5_2_route.spef: $(TOP_DIR)/route/5_2_route.odb $(FLOW_DIR)/scripts/bank_extract.tcl
+$(TOP_DIR)/route/5_2_route.spef: $(call content,$(TOP_DIR)/route/5_2_route.odb \
+  $(FLOW_DIR)/scripts/bank_extract.tcl)
 	$(call top_stage,bank_extract,eco)
 
-$(TOP_DIR)/route/5_3_eco.odb: $(TOP_DIR)/route/5_2_route.spef $(FLOW_DIR)/scripts/top_back_eco.tcl \
-  $(FLOW_DIR)/scripts/top_pin_edges.tcl $(FLOW_DIR)/scripts/eco_route.tcl $(TOP_COMMON)
+$(TOP_DIR)/route/5_3_eco.odb: $(call content,$(TOP_DIR)/route/5_2_route.spef \
+  $(FLOW_DIR)/scripts/top_back_eco.tcl $(FLOW_DIR)/scripts/top_pin_edges.tcl \
+  $(FLOW_DIR)/scripts/eco_route.tcl $(TOP_COMMON))
 	$(call top_stage,top_back_eco,eco)
 
 # final database, parasitics, reports and GDS
@@ -49,10 +52,11 @@ $(TOP_DIR)/route/5_3_eco.odb: $(TOP_DIR)/route/5_2_route.spef $(FLOW_DIR)/script
 # from: the ECO's by default, or the route stage's for a first look at a
 # route before its ECO.
 TOP_FINAL_SOURCE ?= $(TOP_DIR)/route/5_3_eco.odb
-$(TOP_DIR)/final/6_final.odb: $(TOP_FINAL_SOURCE) $(FLOW_DIR)/scripts/top_back_final.tcl $(TOP_COMMON)
+$(TOP_DIR)/final/6_final.odb: $(call content,$(TOP_FINAL_SOURCE) \
+  $(FLOW_DIR)/scripts/top_back_final.tcl $(TOP_COMMON))
 	$(call top_stage,top_back_final,final,FINAL_SOURCE=$(TOP_FINAL_SOURCE))
 
-$(TOP_DIR)/final/6_final.gds: $(TOP_DIR)/final/6_final.odb
+$(TOP_DIR)/final/6_final.gds: $(call content,$(TOP_DIR)/final/6_final.odb)
 	taskset -c $(TOP_CPUS) $(call orfs,rob_top) do-gds RESULTS_DIR=$(TOP_DIR)/final \
 	  LOG_DIR=$(TOP_DIR)/final OBJECTS_DIR=$(TOP_DIR)/final/objects \
 	  $(if $(wildcard $(BANK_GDS)),ADDITIONAL_GDS=$(BANK_GDS),GDS_ALLOW_EMPTY='fake.*|rob_bank')
