@@ -132,5 +132,26 @@ global-route stage, which is not carried further:
 - after repair (``route/timing_grt.txt``): SS setup -118.3 ps (TNS
   -877.1 ps), FF hold -75.9 ps (TNS -6,047.7 ps), 27 hold buffers.
 
-Run 7a's tree and global-route stage were started on this commit; their
-figures are not in this record.
+Run 7a after the tree, and its global-route stage in progress
+-------------------------------------------------------------
+
+Run 7a went on through the tree and into the global-route stage (flow of
+commit 8b818b6, 8 threads); the stage had not ended when this record was
+written, so its repaired timing is not here:
+
+- tree stage (``cts/timing.txt``, placement parasitics): SS setup -56.3 ps
+  (TNS -4,119.4 ps), FF hold -3.1 ps;
+- first route with the tree and the clock on M5 to M7: 267 overflow (run 6:
+  1,141; run ``top_grt_5``: 252);
+- clock balance (``route/clock_balance_grt.txt``): flip-flops from 412.1 to
+  508.0 ps at the start (1% to 99%: 416.4 to 494.0 ps); after the gated
+  branches 411.7 to 508.0 ps; after the four leaf rounds 457.2 to 533.4 ps
+  (1% to 99%: 463.6 to 529.7 ps), 1,151 delay cells. The leaf rounds raised
+  the late end by 36 ps. Of the tree's 924 leaf nets (nets that clock
+  flip-flops), 208 also drive a buffer or a clock gate; the balance judged
+  such a net by its own flip-flops only, while a delay cell ahead of its
+  driver delays all the flip-flops below it. The balance now counts every
+  flip-flop below a branch and delays a branch only if its latest flip-flop
+  is ahead of the aim as well (``clock_balance.tcl``); a trial of it on run
+  7a's tree (``make top-clock-trial CLOCK_TRIAL=m5_m7_gates_leaves_2``) had
+  not ended when this was written.

@@ -3,8 +3,13 @@
 # A branch is a clock gate's (step "gates", against the median of all of the
 # top's flip-flops) or a net that clocks flip-flops (step "leaves", against
 # a percentile), both taken at the start of the step. A branch is early when
-# its flip-flops' mean arrival at SS lies more than step_ps ahead of the
-# aim; it then gets one delay cell ahead of its gate or driver. Each round is
+# its flip-flops' mean arrival at SS lies more than step_ps ahead of the aim
+# and its latest flip-flop is ahead of the aim as well; it then gets one
+# delay cell ahead of its gate or driver. A branch's flip-flops are all those
+# that the delay cell would delay: in run 7a (record top_place_4) 208 of the
+# 924 leaf nets also drove a buffer or a clock gate, whose flip-flops the
+# earlier test did not count, and the leaf rounds took the 99th percentile
+# from 494.0 to 529.7 ps. Each round is
 # followed by an incremental global route and new parasitics, and the
 # flip-flops' spread goes to the report.
 
@@ -61,16 +66,20 @@ proc branches {step} {
       if {[$net getSigType] ne "CLOCK"} {
         continue
       }
-      set pins {}
+      set direct 0
       foreach iterm [$net getITerms] {
         if {[$iterm isInputSignal] && [string match SDFH* [[[$iterm getInst] getMaster] getName]]} {
-          lappend pins [get_pins [[$iterm getInst] getName]/CLK]
+          incr direct
         }
       }
       set driver [$net getFirstOutput]
-      if {[llength $pins] == 0 || $driver eq "NULL"} {
+      if {$direct == 0 || $driver eq "NULL"} {
         continue
       }
+      # every flip-flop that a delay cell ahead of the driver delays, also
+      # those below the buffers and gates that the net drives besides its
+      # own flip-flops
+      set pins [clock_sinks $net]
       set inst [$driver getInst]
       set input [expr {[string match ICG* [[$inst getMaster] getName]] ? "CLK" : "A"}]
       lappend result [list [get_pins [$inst getName]/$input] $pins]
@@ -95,10 +104,13 @@ proc balance_clock_branches {report steps rounds percentile step_ps cell prefix 
       foreach branch $all {
         lassign $branch input pins
         set sum 0.0
+        set latest 0.0
         foreach pin $pins {
-          set sum [expr {$sum + [get_property $pin arrival_max_rise]}]
+          set arrival [get_property $pin arrival_max_rise]
+          set sum [expr {$sum + $arrival}]
+          set latest [expr {max($latest, $arrival)}]
         }
-        if {$aim - $sum / [llength $pins] > $step_ps} {
+        if {$aim - $sum / [llength $pins] > $step_ps && $latest < $aim} {
           lappend loads $input
         }
       }

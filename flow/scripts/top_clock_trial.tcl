@@ -6,9 +6,10 @@
 # SS after each round. BALANCE is a list of steps, each "gates" (each clock
 # gate's branch against the median of all flip-flops) or "leaves" (each net
 # that clocks flip-flops against the PCT-th percentile); a branch is early
-# when its flip-flops' mean lies more than STEP_PS ahead of the aim, and it
-# then gets one DELAY_CELL ahead of its gate or driver, for at most ROUNDS
-# rounds a step. Writes TRIAL_NAME.txt in the clock_trial folder; the
+# when its flip-flops' mean lies more than STEP_PS ahead of the aim and its
+# latest flip-flop ahead of the aim (clock_balance.tcl), and it then gets
+# one DELAY_CELL ahead of its gate or driver, for at most ROUNDS rounds a
+# step. Writes TRIAL_NAME.txt in the clock_trial folder; the
 # database is not kept.
 source $::env(FLOW_SCRIPTS)/top_back_corners.tcl
 read_db $::env(LEVEL_DIR)/cts/4_cts.odb
