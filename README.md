@@ -54,7 +54,7 @@ Open, each in `signoff/pending` where sign-off judges it:
 - the top is routed on its new grid and has a GDS (run `top_route_4`, route stage of commit 15e23e5 on the global route of run `top_route_3`, final stage straight from the route without an ECO): the router left 18 violations after 40 passes, 13 of them within 1.5 um of the notch's inner corner, where the nets between the hub column and the rows under the notch turn beside the notch's ports (7 shorts between signal nets in the router's report, one of them on a clock leaf net), and 5 M2 spacing errors to the notch's obstruction; cutting the straps along the notch's port edges and spreading the corner's cells took the router from 70 violations at its 30th pass (run `top_route_3`) to 19; the ECO stage has not run on it
 - sign-off in parts on that database (run `top_route_4`): lock, structure, equiv, crossings, gatesim (24 of 24), corners, parasitics, sdc, constrained, exceptions, placement, grid, macros, power and levels pass; open are size (62,882 against 48,000), rtl (the 94 registers of `u_admit.slot`, whose four RTL entries synthesis kept as two words of two entries; the slots are now a packed array, commit 11efa19, which the routed top does not carry yet), slack (setup -57.6 ps at SS on 413 endpoints, input-port paths behind hold cells into registers clocked 36 ps ahead of the mean; hold -21.8 ps at FF on 80), electrical (422 slew violations at SS, none of capacitance), clocks (one port register at 54.8 ps from the mean at SS against 50 ps, and 200.7 ps of clock slew on it, since its leaf net is one of the router's shorts), lvs (the 6 shorts at the notch corner), routing (the router's violations, and 16 shorts of M1 and M2 followpin rails that reach 9 nm into the banks and register files, since the rows start on the macros' edges) and ir; drc passes on its sample of 256 of the die's 1,276 windows (the grid's V6 spacing and M6 width markers of run `top_route_2` are gone), so its pending row is removed; the floorplan now keeps rows off the macros' edges and puts a whole M8 VDD strap under the notch (commit d831939, not yet routed)
 - static IR drop of the top on the new grid (M5 straps in pairs every 2.16 um, M8 and M9 straps of 2.0 um every 10 um, run `top_route_4`): VDD 2.90% against 2.5% (20.3 mV at the supply pin of `u_tag_rec_ram`; 480 pins over 17.5 mV in the rows between the register files and the notch, 10 um from the nearest M8 VDD strap), VSS 2.09% passes; medians 2.8 and 2.9 mV, against 13.8 and 17.9 mV and 7.1% and 9.0% worst on the old grid; with the bank's 0.361% the sum is 3.26% against 3%
-- the top's clock: its flip-flops spread over 120 ps at SS on global routes (the tree is built with M5 wire estimates); in the routed top 405.9 to 532.6 ps, and the skew through the hierarchy is 106.3 ps against 100 ps (161.0 ps in run `top_route_2`), which sets the hold misses on the port inputs, the setup misses behind their hold cells and the port budgets; with the clock on M5 to M7 and delay cells on the early gated branches and then on the early leaf nets, trial `top_clock_trial_1` brought the spread on global routes to 47.0 ps (2,110 delay cells); the global-route stage now does this (commit 0622f93): its first run on the tree of run `top_route_3` (`top_grt_5`) took the spread to 57.8 ps with 1,263 delay cells and repaired hold with 7 buffers (724 in run `top_route_3`), then stopped at RSZ-0074 in its last repair, after which the stage now routes every net again (commit aaf5bd9); the next full build of the top (run 6: the packed grant slots, the new floorplan and grid, this clock balance; record `top_place_4`) overflowed 1,141 times in its first global route, nearly all around the notch's inner corner, where its placement had filled the column between the banks and the notch, and ended its global-route stage at -118.3 ps SS setup and -75.9 ps FF hold; it is not routed. With every second row kept free of cells around the corner (commit 8b818b6, record `top_place_4`), the placement's first global route overflowed 172 times against 882 for run 6's placement, and placed setup improved from -108.7 to -3.7 ps at SS; the tree and global-route stages of that placement (run 7a) had not ended when this was written: its first route with the tree overflowed 267 times, and its clock balance raised the flip-flops' 99th percentile from 494.0 to 529.7 ps, since 208 of 924 leaf nets also drive a buffer or clock gate whose flip-flops the balance did not count; the balance now counts every flip-flop below a branch and delays a branch only if its latest flip-flop is ahead of the aim (commit 753e4e9, not yet seen in a run)
+- the top's clock: its flip-flops spread over 120 ps at SS on global routes (the tree is built with M5 wire estimates); in the routed top 405.9 to 532.6 ps, and the skew through the hierarchy is 106.3 ps against 100 ps (161.0 ps in run `top_route_2`), which sets the hold misses on the port inputs, the setup misses behind their hold cells and the port budgets; with the clock on M5 to M7 and delay cells on the early gated branches and then on the early leaf nets, trial `top_clock_trial_1` brought the spread on global routes to 47.0 ps (2,110 delay cells); the global-route stage now does this (commit 0622f93): its first run on the tree of run `top_route_3` (`top_grt_5`) took the spread to 57.8 ps with 1,263 delay cells and repaired hold with 7 buffers (724 in run `top_route_3`), then stopped at RSZ-0074 in its last repair, after which the stage now routes every net again (commit aaf5bd9); the next full build of the top (run 6: the packed grant slots, the new floorplan and grid, this clock balance; record `top_place_4`) overflowed 1,141 times in its first global route, nearly all around the notch's inner corner, where its placement had filled the column between the banks and the notch, and ended its global-route stage at -118.3 ps SS setup and -75.9 ps FF hold; it is not routed. With every second row kept free of cells around the corner (commit 8b818b6, record `top_place_4`), the placement's first global route overflowed 172 times against 882 for run 6's placement, and placed setup improved from -108.7 to -3.7 ps at SS; the tree and global-route stages of that placement (run 7a) had not ended when this was written: its first route with the tree overflowed 267 times, and its clock balance raised the flip-flops' 99th percentile from 494.0 to 529.7 ps, since 208 of 924 leaf nets also drive a buffer or clock gate whose flip-flops the balance did not count; the balance now counts every flip-flop below a branch and delays a branch only if its latest flip-flop is ahead of the aim (commit 753e4e9): on run 7a's tree, trial `top_clock_trial_2` kept the 99th percentile and the maximum at their start values (504.8 and 517.2 ps) and took the 1% to 99% spread from 88.7 to 42.5 ps with 1,267 delay cells; the global-route stage has not yet run with it
 - the ECO stages of both levels start their detailed route again after DRT-1231, with the wires of the named cell's neighbours freed (`flow/scripts/eco_route.tcl`); the bank built from the RTL on a new machine needed it once (run `bank_route_4`)
 - the top's port inputs have a minimum delay of zero at the mean clock arrival, so every `rsp_` and `req_` input needs about 60 ps of hold delay at SS (7,046 hold buffers after the tree in run `top_cts_2`); `gnt_ready` and `dlv_ready`, the receivers' ready inputs, reach logic ahead of their first register
 - the project's checks on the routed top before its ECO (run `top_route_4`): flat timing fails (func setup -343 ps at SS from `u_tracker.wr_data` into `u_bank2`'s port registers, hold -10 ps at SS and -35 ps at FF; shift hold -16 ps at FF), the bank port budgets fail by up to 0.476 ns of setup and 0.464 ns of hold, skew through the hierarchy is 106.3 ps against 100 ps, the IR sum is 3.26% against 3%, the hub channels fail; SLVT (13.7% in the bank, 6.2% in the top) and the read latency on the final netlists (6 cycles) pass
