@@ -174,25 +174,6 @@ if {[catch {repair_design -slew_margin 20 -cap_margin 20 -verbose} message]} {
   estimate_parasitics -global_routing
   repair_design -slew_margin 20 -cap_margin 20 -verbose
 }
-global_route -start_incremental -allow_congestion
 detailed_placement
-global_route -end_incremental -congestion_iterations $::env(GRT_ITERATIONS) -allow_congestion
 
-# antennas
-# The kit's technology LEF carries no antenna rules and its library no diode,
-# so the check is expected to find nothing. A violation stops the stage.
-set antenna_nets [check_antennas -report_file $::env(LEVEL_DIR)/route/grt_antennas.txt]
-if {$antenna_nets > 0} {
-  error "$antenna_nets nets break the antenna rules after global routing"
-}
-
-# fill
-# Fill goes in ahead of detailed routing, so that the router sees it.
-filler_placement $::env(FILL_CELLS)
-global_connect
-check_placement -verbose
-
-estimate_parasitics -global_routing
-report_top_timing $::env(LEVEL_DIR)/route/timing_grt.txt
-
-write_db $::env(LEVEL_DIR)/route/5_1_grt.odb
+source $::env(FLOW_SCRIPTS)/top_back_grt_finish.tcl
