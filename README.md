@@ -47,7 +47,7 @@ Outside CI:
 - a scan shift simulation through all 16 chains of the top, its own eight and two in each bank (`make scan-sim-top`), passes on the final netlist of run `top_route_4`, and `make scan-sim-top-bad` fails as it must
 - the project's own checks in `flow/checks.mk` (`make checks`): flat timing, bank port budgets at the four instances, skew through the hierarchy, SLVT share, utilization and channels, the sum of the two levels' IR drop, the latency on a gate-level netlist and the top's scan shift, each with a `-bad` target that must fail; on the signed-off bank and the routed top of run `top_route_4`, SLVT is 13.7% and 6.2% and the latency 6 cycles
 - `make model` runs the message and QP pipeline models under rumur; both pass (see `doc/models.rst`)
-- the flow's stages start again when the content of one of their inputs changes, not its date: each input has an MD5 stamp under `build/stamps` that is rewritten only when the sum changes (`content` in `flow/flow.mk`); the project's checks in `flow/checks.mk` and `flow/scan_top.mk` still go by dates
+- the flow's stages start again when the content of one of their inputs changes, not its date: each input has an MD5 stamp under `build/stamps` that is rewritten only when the sum changes (`content` in `flow/flow.mk`); the project's checks in `flow/checks.mk` and `flow/scan_top.mk` are phony targets and run again on every call
 - `make signoff` rebuilds both levels to GDS, takes the routed bank's views into the top, and runs sign-off and the checks; its top part has not run to the end
 
 Open, each in `signoff/pending` where sign-off judges it:
