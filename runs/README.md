@@ -33,3 +33,7 @@ that rests on them is an estimate.
 | [top_clock_trial_1](top_clock_trial_1.rst) | rob_top | 0622f93 | trial: clock on M5 to M7, delay cells on gated branches then leaf nets (not routed) | not timed | not timed | not timed | - | not run | flip-flop spread at SS 120.4 to 47.0 ps, 2,110 delay cells |
 | [top_route_4](top_route_4.rst) | rob_top | 15e23e5 | detailed route on the new grid (on top_route_3's global route), extraction, GDS without ECO; sign-off in parts | -57.6 ps (sign-off, SS) | -6,775 ps | -21.8 ps FF | 145 (global) | 18 router violations; sampled drc (256 windows) passes | IR 2.90% VDD / 2.09% VSS, 422 slew violations |
 | [top_grt_5](top_grt_5.rst) | rob_top | 0622f93 | global route with the clock on M5 to M7 and its branches balanced, on top_route_3's tree; stopped at RSZ-0074 in the last repair | not read | not read | +2.1 ps after hold repair (7 buffers) | 252 (first route) | not run | 1,263 clock delay cells, spread 109.0 to 57.8 ps |
+| [top_place_4](top_place_4.rst) | rob_top | 8b818b6 | placement with every second row kept free around the notch's inner corner (run 7a), first global route | -3.7 ps | -3.7 ps | +9.8 ps SS | 172 (first route; run 6's placement 882) | not run | 75,495 um2 |
+| [top_clock_trial_2](top_clock_trial_2.rst) | rob_top | 753e4e9 | trial: branch balance that counts every flip-flop below a branch, on run 7a's tree (not routed) | not timed | not timed | not timed | - | not run | flip-flop 1%-99% spread 88.7 to 42.5 ps, 1,267 delay cells |
+| [top_grt_6](top_grt_6.rst) | rob_top | f49113e | global-route stage of run 7d with the new balance, ended by a full global route | -28.8 ps | -151.3 ps | -31.3 ps FF | 267 (first route) | not run | 77,093 um2, 1,342 clock delay cells, 1%-99% spread 30.2 ps |
+| [top_route_5](top_route_5.rst) | rob_top | f49113e | detailed route of run 7d, GDS without ECO (run 7n); sign-off in parts | -37.5 ps (sign-off, SS) | -679.6 ps | -44.7 ps FF | 267 (first global route) | 3 router violations; sampled drc (256 windows) passes | IR 2.88%, 63,169 cells |
