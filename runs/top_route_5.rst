@@ -132,7 +132,23 @@ repair. Two global-route variants on run 7d's database, not kept:
 The broadcast nets of ``u_tracker.wr_data`` have the same cause: one INVx4
 drives the same pin of all four banks (95 fF); flat timing's worst setup
 path (-268 ps) ends at ``u_bank2`` behind 1,133 ps of slew on such a net.
-A buffer for each bank at its pin edge would split these nets.
+Two trials on the global-route stage's database before its full route
+(``route/5_1_grt_stage.odb``), each with a scratch script, not kept:
+
+- a BUFx4f at each bank's pins of the 580 nets that reach more than one
+  bank (``insert_buffer`` at the pins' centre, 2,308 buffers), detailed
+  placement, full global route: 333 overflow, SS setup -43.8 ps, FF hold
+  -37.2 ps, 518 slew pins, 461 of them at the new buffers' inputs (up to
+  1,044 ps), since the one INVx4 still drives the whole stem;
+- the same with ``repair_design`` on placement parasitics after the
+  insertion (576 slew violations found, 1,312 buffers in 576 nets): 819
+  overflow, SS setup -44.5 ps (``u_egress.read_pointer`` to
+  ``u_egress.dlv_data``), FF hold -15.7 ps, 59 slew pins (81 after the
+  stage's full route), the worst 601.7 ps on a ``u_bank0`` ``rd_data``
+  net.
+
+Splitting the broadcast nets at the banks clears their slew, at the cost of
+overflow; the bank outputs into the hub are not touched by it.
 
 The project's checks on this database
 -------------------------------------
