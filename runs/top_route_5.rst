@@ -200,5 +200,18 @@ and 36,097 nets released for its detailed route, which starts with its
 global route of 2,139 nets. Its ``repair_design`` ran without parasitics
 (EST-0027, wire-load models) and repaired nothing. The first start was
 killed by the machine's memory in the first pass of its detailed route
-(26 GB, beside sign-off's layout part); it was started again and had not
-ended when this record was written.
+(26 GB, beside sign-off's layout part); it was started again on its own
+(peak 28.2 GB). Its detailed route took 1 h 39 min at 8 threads and left 3
+violations (61,026 after the first pass, 5 from the 8th to the 17th, 3 from
+the 18th): M2 spacing errors of ``u_tracker.wr_data[313]`` (twice) and
+``[442]`` to the notch's obstruction on its west edge.
+
+The final stage on the ECO's database (flow's report, ``final/timing.txt``):
+hold passes (+14.1 ps at SS, +1.8 ps at FF), but setup falls to -858.1 ps at
+SS (TNS -13,913.9 ps) and -191.0 ps at FF. The worst path runs from
+``u_egress.dlv_data[154]`` to its output port through ``wire25644``, an
+HB1xp67 that bears a slew repair's wire-buffer name and drives 66 fF with
+1,594 ps of slew; the cell is not in run 7n's netlist. The ECO allowed the
+kit's hold buffers before its slew and setup repairs, which ran without
+parasitics; the commit that adds this paragraph allows them only for the
+hold repair. The ECO's database is not signed off and not used.

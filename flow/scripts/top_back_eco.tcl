@@ -162,7 +162,6 @@ if {$electrical || $hold < $hold_margin || $cut_straps > 0 || [llength $drc_nets
     set_global_routing_layer_adjustment $layer $adjustment
   }
   set_dont_use $::env(DONT_USE_CELLS)
-  unset_dont_use [get_lib_cells {*/HB1xp67_ASAP7_75t_* */HB2xp67_ASAP7_75t_* */HB3xp67_ASAP7_75t_* */HB4xp67_ASAP7_75t_*}]
   remove_fillers
   global_route -start_incremental -allow_congestion
   if {$electrical} {
@@ -172,6 +171,12 @@ if {$electrical || $hold < $hold_margin || $cut_straps > 0 || [llength $drc_nets
   if {[sta::worst_slack_scene [sta::find_scene ss] max] < 0} {
     repair_timing -setup -setup_margin 5 -repair_tns 100 -verbose
   }
+  # The hold buffers of the kit are allowed for the hold repair only. With
+  # them allowed from the start of this block, the ECO of run 7d left an
+  # HB1xp67 that carries a slew repair's wire-buffer name on a 66 fF net
+  # (1,594 ps of slew, -858 ps of setup at SS after the ECO); the repairs
+  # ahead of the hold repair ran without parasitics (EST-0027).
+  unset_dont_use [get_lib_cells {*/HB1xp67_ASAP7_75t_* */HB2xp67_ASAP7_75t_* */HB3xp67_ASAP7_75t_* */HB4xp67_ASAP7_75t_*}]
   unset_case_analysis [get_ports scan_en]
   repair_timing -hold -hold_margin $hold_margin -setup_margin 5 -max_buffer_percent 2 -verbose
 

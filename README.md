@@ -56,7 +56,7 @@ Open, each in `signoff/pending` where sign-off judges it:
 - static IR drop of the top (run `top_route_5`, grid of commit d831939 with a whole M8 VDD strap under the notch): VDD 2.88% (20.2 mV at the supply pin of `u_tag_rec_ram`), VSS passes; with the bank's 0.361% the sum is over 3%
 - the top's clock: run 7d's global-route stage (record `top_grt_6`) balanced the top's flip-flops to a 1% to 99% spread of 30.2 ps at SS on global routes (1,342 delay cells; 88.7 ps before), with the balance that counts every flip-flop below a branch (commit 753e4e9); in the routed top they spread from 448.3 to 555.4 ps, and the skew through the hierarchy is 103.5 ps against 100 ps (106.3 ps in run `top_route_4`)
 - the global-route stage now ends with a full global route after its last repair (commit f49113e): on run 7d the stage's own report after its incremental routes read -106.0 ps of setup at SS, the full route of the same placement and netlist -28.8 ps
-- the ECO stage on the routed top: on run 7d it swapped 411 cells to a faster threshold and 343 drivers of slew violations, inserted 980 hold buffers and released 36,097 nets for its detailed route; its first start was stopped by the machine's memory (the route at 26 GB beside sign-off's checks), and it was started again; its `repair_design` runs without parasitics (EST-0027) and repairs nothing
+- the ECO stage on the routed top: on run 7d it swapped 411 cells to a faster threshold and 343 drivers of slew violations, inserted 980 hold buffers and released 36,097 nets for its detailed route; its first start was stopped by the machine's memory (the route at 26 GB beside sign-off's checks); started again, it ended with 3 route violations and hold met, but setup at -858.1 ps at SS: an HB1xp67 left as a slew repair's wire buffer on a 66 fF net, since the kit's hold buffers were allowed ahead of the slew and setup repairs, which run without parasitics (EST-0027); the stage now allows them for the hold repair only (not yet run), and the giving of parasitics to its repairs is open
 - the ECO stages of both levels start their detailed route again after DRT-1231, with the wires of the named cell's neighbours freed (`flow/scripts/eco_route.tcl`); the bank built from the RTL on a new machine needed it once (run `bank_route_4`)
 - the top's port inputs have a minimum delay of zero at the mean clock arrival, so every `rsp_` and `req_` input needs about 60 ps of hold delay at SS (7,046 hold buffers after the tree in run `top_cts_2`); `gnt_ready` and `dlv_ready`, the receivers' ready inputs, reach logic ahead of their first register
 - the project's checks on the routed top before its ECO (run `top_route_5`): flat timing fails (func setup -268 ps at SS: `u_tracker.wr_data[173]`, one INVx4 driving the same pin of all four banks, 95 fF and 1,133 ps of slew at `u_bank2`; hold -45 ps at SS and -41 ps at FF; shift hold -9 ps at FF), the bank port budgets fail by up to 0.562 ns of setup and 0.464 ns of hold, skew through the hierarchy is 103.5 ps against 100 ps, the hub channels fail; SLVT (13.7% in the bank, 4.8% in the top) and the read latency on the final netlists (6 cycles) pass; the IR sum is 3.244% against 3% (`scripts/ir_sum.py`), and the scan shift through all 16 chains passes
