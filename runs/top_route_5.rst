@@ -197,8 +197,10 @@ margin (411 cells, 37 swaps undone for hold), 343 of 345 drivers of slew
 violations swapped to a faster threshold, hold -45.5 ps before repair, 980
 hold buffers, 1,123 cells placed (at most 57.3 um from where they stood),
 and 36,097 nets released for its detailed route, which starts with its
-global route of 2,139 nets. Its ``repair_design`` ran without parasitics
-(EST-0027, wire-load models) and repaired nothing. The first start was
+global route of 2,139 nets. Its ``repair_design`` found 392 slew
+violations and inserted 116 buffers in 384 nets (22 cells resized); it, the
+setup repair and the hold repair each warned that no parasitics were
+estimated (EST-0027: wire-load models for the nets that they change). The first start was
 killed by the machine's memory in the first pass of its detailed route
 (26 GB, beside sign-off's layout part); it was started again on its own
 (peak 28.2 GB). Its detailed route took 1 h 39 min at 8 threads and left 3
