@@ -67,6 +67,36 @@ proc read_flat_design {corners report_dir} {
   } else {
     incomplete "no parasitic annotation report"
   }
+  # of those, the drivers whose net reaches a load: a net without loads (a
+  # dummy clock load's output, an unused input) has nothing to annotate
+  set loaded {}
+  foreach line [split $text "\n"] {
+    set name [string trim $line]
+    if {$name eq "" || [string match "Found *" $name]} {
+      continue
+    }
+    set driver [get_pins -quiet $name]
+    if {[llength $driver] == 1} {
+      set net [get_nets -quiet -of_objects $driver]
+    } elseif {[llength [get_ports -quiet $name]] == 1} {
+      # an input port's net bears the port's name
+      set net [get_nets -quiet $name]
+    } else {
+      incomplete "unannotated driver $name not found in the design"
+    }
+    if {[llength $net] == 0} {
+      continue
+    }
+    set loads [concat [get_pins -quiet -of_objects $net -filter "direction == input"] \
+      [get_ports -quiet -of_objects $net -filter "direction == output"]]
+    if {[llength $loads] > 0} {
+      lappend loaded $name
+    }
+  }
+  puts "FIGURE flat_unannotated_drivers_with_loads [llength $loaded]"
+  foreach name [lrange $loaded 0 9] {
+    puts "NOTE unannotated driver with loads: $name"
+  }
   return 1
 }
 
