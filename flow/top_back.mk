@@ -10,12 +10,13 @@ top_stage = mkdir -p $(TOP_DIR)/$(2) && \
 TOP_COMMON = $(FLOW_DIR)/scripts/top_back_corners.tcl $(FLOW_DIR)/scripts/top_back_reports.tcl \
   $(PROJECT_DIR)/constraints/rob_top_func.sdc $(BANK_VIEWS)/rob_bank_ss.lib $(BANK_VIEWS)/rob_bank_ff.lib
 
-.PHONY: top-cts top-grt top-route top-eco top-final
+.PHONY: top-cts top-grt top-route top-eco top-swap top-final
 
 top-cts: $(TOP_DIR)/cts/4_cts.odb
 top-grt: $(TOP_DIR)/route/5_1_grt.odb
 top-route: $(TOP_DIR)/route/5_2_route.odb
 top-eco: $(TOP_DIR)/route/5_3_eco.odb
+top-swap: $(TOP_DIR)/route/5_4_swap.odb
 top-final: $(TOP_DIR)/final/6_final.gds
 
 # clock tree and timing repair
@@ -46,13 +47,24 @@ $(TOP_DIR)/route/5_3_eco.odb: $(call content,$(TOP_DIR)/route/5_2_route.spef \
   $(FLOW_DIR)/scripts/eco_route.tcl $(TOP_COMMON))
 	$(call top_stage,top_back_eco,eco)
 
+# threshold swaps on the ECO's database, judged on its own extraction: the
+# ECO's hold repair times its new nets without parasitics. The swaps keep
+# each cell's outline, so nothing is routed again.
+$(TOP_DIR)/route/5_3_eco.spef: $(call content,$(TOP_DIR)/route/5_3_eco.odb \
+  $(FLOW_DIR)/scripts/top_extract_eco.tcl)
+	$(call top_stage,top_extract_eco,swap)
+
+$(TOP_DIR)/route/5_4_swap.odb: $(call content,$(TOP_DIR)/route/5_3_eco.spef \
+  $(FLOW_DIR)/scripts/top_back_swap.tcl $(TOP_COMMON))
+	$(call top_stage,top_back_swap,swap)
+
 # final database, parasitics, reports and GDS
 # The register files have no layout. The bank's GDS is merged once the bank
 # is routed; until then its cell is left empty as well.
 # TOP_FINAL_SOURCE names the routed database that the final stage starts
-# from: the ECO's by default, or the route stage's for a first look at a
-# route before its ECO.
-TOP_FINAL_SOURCE ?= $(TOP_DIR)/route/5_3_eco.odb
+# from: the swaps' after the ECO by default, or the route stage's for a
+# first look at a route before its ECO.
+TOP_FINAL_SOURCE ?= $(TOP_DIR)/route/5_4_swap.odb
 $(TOP_DIR)/final/6_final.odb: $(call content,$(TOP_FINAL_SOURCE) \
   $(FLOW_DIR)/scripts/top_back_final.tcl $(TOP_COMMON))
 	$(call top_stage,top_back_final,final,FINAL_SOURCE=$(TOP_FINAL_SOURCE))

@@ -135,6 +135,87 @@ foreach name [lsort -unique $drivers] {
   }
 }
 puts "eco: [llength [lsort -unique $drivers]] drivers of slew or capacitance violations, $swapped swapped"
+report_check_types -max_slew -max_capacitance -violators > $eco/electrical_swapped.txt
+
+# drive strength for the drivers that a faster threshold left over a limit
+# A larger cell of the same function keeps the net and its extracted
+# parasitics, so the timer judges it in full here. Each driver tries up to
+# three larger sizes that the flow allows and keeps the one with the lowest
+# slew on its net, when that is at least 5% lower than before and hold at ff
+# keeps its margin. The new outline is legalized with the repairs below.
+proc net_slew {driver} {
+  set worst 0.0
+  foreach pin [get_pins -of_objects [get_nets -of_objects $driver]] {
+    set worst [expr {max($worst, [get_property $pin slew_max])}]
+  }
+  return $worst
+}
+set dont_use_patterns [string map {* .*} $::env(DONT_USE_CELLS)]
+proc allowed_cell {name} {
+  foreach pattern $::dont_use_patterns {
+    if {[regexp "^$pattern\$" $name]} {
+      return 0
+    }
+  }
+  return 1
+}
+set resized {}
+set file [open $eco/electrical_swapped.txt]
+set drivers {}
+foreach line [split [read $file] "\n"] {
+  if {[regexp {^(\S+/\S+)\s+[-0-9.]+\s+[-0-9.]+\s+[-0-9.]+\s+\(VIOLATED\)} $line -> pin_name]} {
+    set pin [get_pins $pin_name]
+    if {[get_property $pin direction] ne "output"} {
+      set pin [get_pins -of_objects [get_nets -of_objects $pin] -filter "direction == output"]
+    }
+    foreach driver $pin {
+      if {[regexp {^(.+)/[^/]+$} [get_full_name $driver] -> name]} {
+        dict set drivers $name [get_full_name $driver]
+      }
+    }
+  }
+}
+close $file
+foreach name [lsort [dict keys $drivers]] {
+  set cell [get_cells $name]
+  set master [get_property $cell ref_name]
+  if {[regexp {^(SDFH|ICG|DFF|HB)} $master] || ![regexp {^([A-Z0-9]+)x[0-9p]+f?_ASAP7_75t_([A-Z]+)$} $master -> family flavour]} {
+    continue
+  }
+  set odb_master [[ord::get_db] findMaster $master]
+  set width [$odb_master getWidth]
+  set larger {}
+  foreach lib_cell [get_lib_cells */${family}x*_ASAP7_75t_$flavour] {
+    set candidate [get_name $lib_cell]
+    if {![regexp "^${family}x\[0-9p\]+f?_" $candidate] || ![allowed_cell $candidate]} {
+      continue
+    }
+    set candidate_master [[ord::get_db] findMaster $candidate]
+    if {$candidate_master ne "NULL" && [$candidate_master getWidth] > $width} {
+      lappend larger [list [$candidate_master getWidth] $candidate]
+    }
+  }
+  set driver [get_pins [dict get $drivers $name]]
+  set before_slew [net_slew $driver]
+  set best ""
+  set best_slew $before_slew
+  foreach entry [lrange [lsort -integer -index 0 -unique $larger] 0 2] {
+    set candidate [lindex $entry 1]
+    replace_cell $cell [lindex [get_lib_cells */$candidate] 0]
+    set slew [net_slew $driver]
+    if {$slew < $best_slew && [hold_slack $cell] >= $hold_margin} {
+      set best $candidate
+      set best_slew $slew
+    }
+  }
+  if {$best ne "" && $best_slew <= 0.95 * $before_slew} {
+    replace_cell $cell [lindex [get_lib_cells */$best] 0]
+    dict set resized $name $master
+  } else {
+    replace_cell $cell [lindex [get_lib_cells */$master] 0]
+  }
+}
+puts "eco: [dict size $drivers] drivers still over a limit, [dict size $resized] resized to a larger cell"
 report_check_types -max_slew -max_capacitance -violators > $eco/electrical_after.txt
 report_top_timing $eco/timing_after.txt
 
@@ -152,7 +233,11 @@ if {$electrical || $hold < $hold_margin || $cut_straps > 0 || [llength $drc_nets
   set block [ord::get_db_block]
   set before {}
   foreach inst [$block getInsts] {
-    dict set before [$inst getName] [list [$inst getLocation] [[$inst getMaster] getName]]
+    set name [$inst getName]
+    # a cell resized above counts with its former master, so that it is
+    # legalized and its nets are routed again
+    set master [expr {[dict exists $resized $name] ? [dict get $resized $name] : [[$inst getMaster] getName]}]
+    dict set before $name [list [$inst getLocation] $master]
   }
 
   source $::env(PLATFORM_DIR)/setRC.tcl
@@ -164,12 +249,15 @@ if {$electrical || $hold < $hold_margin || $cut_straps > 0 || [llength $drc_nets
   set_dont_use $::env(DONT_USE_CELLS)
   remove_fillers
   global_route -start_incremental -allow_congestion
-  if {$electrical} {
-    repair_design -slew_margin 10 -cap_margin 10 -verbose
-  }
-  # setup misses that the swaps left, before hold
+  # No repair_design here: the repairs in this block run with no parasitics
+  # for the nets that they make (EST-0027). In the ECO of run 7d the slew
+  # repair split long nets with small wire buffers that looked fine without
+  # parasitics and left -528 ps of setup at SS after extraction. The slew
+  # misses are left to the swaps and sizes above. The setup repair below
+  # only sizes and swaps cells, so each net keeps its extracted parasitics.
   if {[sta::worst_slack_scene [sta::find_scene ss] max] < 0} {
-    repair_timing -setup -setup_margin 5 -repair_tns 100 -verbose
+    repair_timing -setup -setup_margin 5 -repair_tns 100 -skip_buffering -skip_gate_cloning \
+      -skip_buffer_removal -verbose
   }
   # The hold buffers of the kit are allowed for the hold repair only. With
   # them allowed from the start of this block, the ECO of run 7d left an
