@@ -4,7 +4,7 @@ Chilkoot-ROB is the RDMA read reorder buffer of one 400G SmartNIC port, in ASAP7
 
 ![rob_bank routed](runs/images/rob_bank_final_4.png)
 
-The picture is the routed bank (run `bank_route_4`): the six macros in one row along the south edge, the logic band above them, and the pins in the northeast corner. The bank partition is signed off; the top was routed to GDS in run `top_route_5` (before its ECO) and is not signed off.
+The picture is the routed bank (run `bank_route_4`): the six macros in one row along the south edge, the logic band above them, and the pins in the northeast corner. The bank partition is signed off; the top is routed to GDS after its ECO (run `top_route_6`) and has a full sign-off report in both modes, SIGNOFF OPEN: it is not signed off, and each check that fails stands in `signoff/pending`.
 
 ## Targets and results
 
@@ -12,16 +12,16 @@ The picture is the routed bank (run `bank_route_4`): the six macros in one row a
 |---|---|---|---|
 | Sustained workload, one beat in and one out | at least 95% of cycles | 99.91% at `STAGE_DEPTH` 3 (`both_beats_pct`) | bench `test=workload` in the bank's sign-off, 210c91f |
 | Sustained workload at `STAGE_DEPTH` 2 | at least 95% of cycles | 99.91% | `make rate-depth2`, cec9733 |
-| Read latency, issue to `dlv_valid` | at most 9 cycles | 6 cycles, asserted in `rob_egress`; 6 cycles on all 10 beats in a gate-level simulation of the final netlists of the routed top and bank (`make latency-netlist`) | bench, 022e01a; `top_route_5`, f49113e |
+| Read latency, issue to `dlv_valid` | at most 9 cycles | 6 cycles, asserted in `rob_egress`; 6 cycles on all 10 beats in a gate-level simulation of the final netlists of the routed top and bank (`make latency-netlist`) | bench, 022e01a; `top_route_6`, 34d0964 |
 | Clock, bank | 1.000 ns at SS, 0.63 V, 100 C; hold at FF | routed, after the ECO: sign-off setup +13.0 ps at SS, hold +8.0 ps at FF, in both modes | `bank_route_4`, d3c815f |
-| Clock, top | 1.000 ns at SS | +1.2 ps at SS and -45.0 ps hold at FF after global route and repair; routed and extracted, before its ECO: -37.5 ps at SS (47 endpoints) and -44.7 ps hold at FF (335 endpoints, scan inputs between clock gates' flip-flops), in sign-off's slack check; -57.6 ps and -21.8 ps in run `top_route_4` | `top_route_3`, 9cf24df; `top_route_5`, f49113e |
+| Clock, top | 1.000 ns at SS | routed, after the ECO and the threshold swaps: sign-off setup +2.6 ps at SS, hold -3.0 ps at FF (8 endpoints, in both modes); before the ECO -37.5 ps at SS and -44.7 ps hold at FF (run `top_route_5`) | `top_route_6`, 34d0964 |
 | Cells per bank | about 22,000 (locked size 44,000) | 9,989 after synthesis, 14,879 routed with the tree and hold buffers | `bank_route_4`, d3c815f |
-| Top cells of its own | about 16,000 (locked size 32,000) | 69,029 after synthesis; 63,169 buffers and ties aside in the routed top (sign-off's size check, at most 48,000) | `top_route_5`, f49113e |
+| Top cells of its own | about 16,000 (locked size 32,000) | 69,029 after synthesis; 63,169 buffers and ties aside in the routed top (sign-off's size check, at most 48,000) | `top_route_6`, 34d0964 |
 | Bank start utilization | 54% | 54.0% (58.0% routed) | `bank_floorplan_2`, 092f966 |
 | Outline | an L, notch a quarter; plain channels at most 12 um | 282.7 x 433.6 um with the routed bank; between the banks 45.9 um (`u_bank0` to `u_bank1`) and 26.4 um (`u_bank0` to `u_bank3`) at the hub, sized to carry the bank pins, and 11.6 um between `u_bank1` and `u_bank2` (`make utilization`, which fails on the two hub channels) | `top_place_3`, db229c0 |
-| SLVT share | at most 32% | 13.7% in the signed-off bank, 4.8% in the routed top (`make slvt`) | `bank_route_4`, d3c815f; `top_route_5`, f49113e |
-| Clock skew | at most 100 ps through the hierarchy | 43.9 ps inside the bank (sign-off); on the routed top, sign-off's clocks check reads a port skew of 55.3 ps at SS against 50 ps (45 of 1,398 port registers over); through the hierarchy 103.5 ps (`make skew`); the top's flip-flops spread 1% to 99% over 30.2 ps at SS on global routes after the clock balance | `bank_route_4`, d3c815f; `top_route_5` and `top_grt_6`, f49113e |
-| Static IR drop | at most 3% (2.5% top, 0.5% bank) | bank 0.361% (VDD) and 0.333% (VSS) with straps every 2.16 um; top 2.88% (VDD) in sign-off's ir check on the routed top before its ECO, VSS within 2.5%, with M5 straps in pairs every 2.16 um and M8 and M9 straps every 10 um (7.1% and 9.0% on the old grid, run `top_route_2`); sum 3.244% (`scripts/ir_sum.py`) | `bank_route_4`, d3c815f; `top_route_5`, f49113e |
+| SLVT share | at most 32% | 13.7% in the signed-off bank, 5.0% in the routed top (`make slvt`) | `bank_route_4`, d3c815f; `top_route_6`, 34d0964 |
+| Clock skew | at most 100 ps through the hierarchy | 43.9 ps inside the bank (sign-off); on the routed top, sign-off's clocks check reads a port skew of 59.1 ps at SS against 50 ps (61 of 1,398 port registers over); through the hierarchy 106.7 ps (`make skew`); the top's flip-flops spread 1% to 99% over 30.2 ps at SS on global routes after the clock balance | `bank_route_4`, d3c815f; `top_route_6`, 34d0964; `top_grt_6`, f49113e |
+| Static IR drop | at most 3% (2.5% top, 0.5% bank) | bank 0.361% (VDD) and 0.333% (VSS) with straps every 2.16 um; top 2.88% (VDD) in sign-off's ir check on the routed top, VSS within 2.5%, with M5 straps in pairs every 2.16 um and M8 and M9 straps every 10 um (7.1% and 9.0% on the old grid, run `top_route_2`); sum 3.245% (`scripts/ir_sum.py`) | `bank_route_4`, d3c815f; `top_route_6`, 34d0964 |
 | Bank DRC and LVS | clean | DRC 0 violations; LVS passes (metal traced to the cells' pins, since the kit has no LVS deck) | `bank_route_4`, d3c815f |
 | Bank electrical | Liberty's and the SDC's limits | pass; worst slew 300.8 ps against 320 ps, worst capacitance 17.87 fF against 23.04 fF | `bank_route_4`, d3c815f |
 | Coverage | 90% of lines and branches | top 99.81% and 99.51% | CI, 022e01a; again on 11efa19 |
@@ -31,7 +31,7 @@ Timing figures rest on typical-only SRAM views and are estimates.
 
 ## Closed and open
 
-Closed: the bank partition `rob_bank` is signed off (`signoff run signoff/rob_bank.toml --record`: SIGNOFF PASS, 27 checks, run `bank_route_4`, built from the RTL with the flow of commit d3c815f, figures in `runs/signoff.csv`; run `bank_route_3` of commit 870d6a2 passed before it). Since the top's levels check follows the bank's sign-off report, which was older than the change of `rtl/rob_admit.sv` (a unit of the top, commit 11efa19), the bank's sign-off was run again in full with `--record` on the same build: SIGNOFF PASS, 27 checks. The top is not signed off.
+Closed: the bank partition `rob_bank` is signed off (`signoff run signoff/rob_bank.toml --record`: SIGNOFF PASS, 27 checks, run `bank_route_4`, built from the RTL with the flow of commit d3c815f, figures in `runs/signoff.csv`; run `bank_route_3` of commit 870d6a2 passed before it). Since the top's levels check follows the bank's sign-off report, which was older than the change of `rtl/rob_admit.sv` (a unit of the top, commit 11efa19), the bank's sign-off was run again in full with `--record` on the same build: SIGNOFF PASS, 27 checks. The first full pass of both levels is complete: each has a GDS and a full sign-off report in both modes, flat timing and the project's checks have run on the final netlists, and RTL freeze is declared. The top is not signed off: its full sign-off (`signoff run signoff/rob_top.toml --record`, run `top_route_6` of commit 34d0964) reads SIGNOFF OPEN, 23 checks pass, and size, routing, ir, slack, clocks and electrical fail, each on the pending list with its figure.
 
 Done and checked in CI (`make ci`):
 - the RTL of every unit at full size (`rtl/`), lint-clean; RTL freeze is declared as of commit df02e57, with one change since: the grant slots of `rob_admit` as a packed array, commit 11efa19, for sign-off's rtl check (see the specification, section RTL freeze)
@@ -43,25 +43,24 @@ Done and checked in CI (`make ci`):
 
 Outside CI:
 - `make bank-final bank-views bank-signoff` takes the bank from placement through clock tree, global and detailed route, the ECO (`make bank-eco`: threshold swaps, then hold and electrical buffers with a partial route), GDS and the SS, TT and FF views, each written in a session of its own, to its full sign-off (runs `bank_route_1` to `bank_route_4`)
-- `make top-place top-cts top-grt top-route top-eco top-final` takes the top with the routed bank's views through placement, clock tree, global and detailed route, the ECO, extraction and GDS (runs `top_place_3`, `top_cts_3`, `top_grt_3`, `top_route_2`; the rebuilds of runs `top_route_3`, `top_route_4` and `top_route_5`, the last two finished without the ECO by `make top-final TOP_FINAL_SOURCE=build/rob_top/route/5_2_route.odb`); `make top-signoff` follows; `make top-clock-trial` tries clock layers and balance steps on the tree database
-- a scan shift simulation through all 16 chains of the top, its own eight and two in each bank (`make scan-sim-top`), passes on the final netlist of run `top_route_5`, and `make scan-sim-top-bad` fails as it must
-- the project's own checks in `flow/checks.mk` (`make checks`): flat timing, bank port budgets at the four instances, skew through the hierarchy, SLVT share, utilization and channels, the sum of the two levels' IR drop, the latency on a gate-level netlist and the top's scan shift, each with a `-bad` target that must fail; on the signed-off bank and the routed top of run `top_route_5`, SLVT is 13.7% and 4.8% and the latency 6 cycles
+- `make top-place top-cts top-grt top-route top-eco top-swap top-final` takes the top with the routed bank's views through placement, clock tree, global and detailed route, the ECO (threshold swaps, larger drivers, sizing for setup, hold buffers, partial route), threshold swaps on the ECO's own extraction, extraction and GDS (runs `top_place_3`, `top_cts_3`, `top_grt_3`, `top_route_2`; the rebuilds of runs `top_route_3` to `top_route_6`; `top_route_4` and `top_route_5` were finished without the ECO by `make top-final TOP_FINAL_SOURCE=build/rob_top/route/5_2_route.odb`); `make top-signoff` follows; `make top-clock-trial` tries clock layers and balance steps on the tree database
+- a scan shift simulation through all 16 chains of the top, its own eight and two in each bank (`make scan-sim-top`), passes on the final netlist of run `top_route_6`, and `make scan-sim-top-bad` fails as it must
+- the project's own checks in `flow/checks.mk` (`make checks`): flat timing, bank port budgets at the four instances, skew through the hierarchy, SLVT share, utilization and channels, the sum of the two levels' IR drop, the latency on a gate-level netlist and the top's scan shift, each with a `-bad` target that must fail; on the signed-off bank and the routed top of run `top_route_6`, SLVT is 13.7% and 5.0% and the latency 6 cycles
 - `make model` runs the message and QP pipeline models under rumur; both pass (see `doc/models.rst`)
 - the flow's stages start again when the content of one of their inputs changes, not its date: each input has an MD5 stamp under `build/stamps` that is rewritten only when the sum changes (`content` in `flow/flow.mk`); the project's checks in `flow/checks.mk` and `flow/scan_top.mk` are phony targets and run again on every call
 - `make signoff` rebuilds both levels to GDS, takes the routed bank's views into the top, and runs sign-off and the checks; its top part has not run to the end
 
 Open, each in `signoff/pending` where sign-off judges it:
-- the top is routed and has a GDS (run `top_route_5`: run 7d's route stage of commit f49113e, final stage straight from the route without an ECO): the router left 3 M2 spacing errors after 40 passes, between two signal nets and the notch's obstruction on its west edge, against 18 violations in run `top_route_4`; nothing is left at the notch's inner corner, where every second row is now kept free of cells (commit 8b818b6, record `top_place_4`), and the supply shorts into the macros are gone with the rows kept off the macros' edges (commit d831939)
-- sign-off in parts on that database (run `top_route_5`): lock, structure, equiv, crossings, rtl (the packed grant slots of commit 11efa19), lvs, gatesim (24 of 24), corners, parasitics, sdc, constrained, exceptions, placement, grid, macros and power pass, so the pending rows of rtl and lvs are removed; open are size (63,169 against 48,000), slack (setup -37.5 ps at SS on 47 endpoints, hold -44.7 ps at FF on 335, on scan inputs between `u_egress.fifo_entry` flip-flops of different clock gates), electrical (451 slew violations at SS, worst 652.5 ps on `u_bank0`'s `rd_data` nets to the hub, whose routes run about four times their span through the hub column; with placement parasitics the same pin reads 144 ps, so the repairs, which judge a net by its Steiner tree, leave it), clocks (port skew 55.3 ps at SS against 50 ps; clock slew 106.9 ps at TT against 60 ps on 95 clock pins), routing (the 3 errors) and ir (VDD 2.88% against 2.5%); see the record for drc; levels failed because the bank's sign-off report was older than a change of `rtl/rob_admit.sv`, a unit of the top, and the bank's sign-off was run again
-- static IR drop of the top (run `top_route_5`, grid of commit d831939 with a whole M8 VDD strap under the notch): VDD 2.88% (20.2 mV at the supply pin of `u_tag_rec_ram`), VSS passes; with the bank's 0.361% the sum is over 3%
-- the top's clock: run 7d's global-route stage (record `top_grt_6`) balanced the top's flip-flops to a 1% to 99% spread of 30.2 ps at SS on global routes (1,342 delay cells; 88.7 ps before), with the balance that counts every flip-flop below a branch (commit 753e4e9); in the routed top they spread from 448.3 to 555.4 ps, and the skew through the hierarchy is 103.5 ps against 100 ps (106.3 ps in run `top_route_4`)
-- the global-route stage now ends with a full global route after its last repair (commit f49113e): on run 7d the stage's own report after its incremental routes read -106.0 ps of setup at SS, the full route of the same placement and netlist -28.8 ps
-- the ECO stage on the routed top: on run 7d it swapped 411 cells to a faster threshold and 343 drivers of slew violations, inserted 980 hold buffers and released 36,097 nets for its detailed route; its first start was stopped by the machine's memory (the route at 26 GB beside sign-off's checks); started again, it ended with 3 route violations and hold met, but setup at -858.1 ps at SS: an HB1xp67 left as a slew repair's wire buffer on a 66 fF net, since the kit's hold buffers were allowed ahead of the slew and setup repairs, which run without parasitics (EST-0027); the stage now allows them for the hold repair only (not yet run), and the giving of parasitics to its repairs is open
+- the top's sign-off (run `top_route_6`: run 7d's route stage of commit f49113e, the ECO and the threshold swaps on its extraction of commit 34d0964, full sign-off in both modes): size (63,169 against 48,000), slack (setup passes at +2.6 ps at SS; hold -3.0 ps at FF on 8 endpoints, the worst at a scan input in `u_egress`), electrical (86 pins over the 320 ps slew limit at SS, worst 638.5 ps at the end of `u_bank0`'s `rd_data[396]` in the hub: a bank output, so no swap or size in the top reaches it, and its route runs about four times its span through the hub column), clocks (port skew 59.1 ps at SS against 50 ps; clock slew 107.2 ps at TT against 60 ps on 101 clock pins), routing (one M2 spacing error at the notch's west edge) and ir (VDD 2.88% against 2.5%); the other 23 checks pass, drc on 256 of the die's 1,276 windows
+- static IR drop of the top (run `top_route_6`, grid of commit d831939 with a whole M8 VDD strap under the notch): VDD 2.88% (20.2 mV at the supply pin of `u_tag_rec_ram`), VSS passes; with the bank's 0.361% the sum is over 3%
+- the top's clock: run 7d's global-route stage (record `top_grt_6`) balanced the top's flip-flops to a 1% to 99% spread of 30.2 ps at SS on global routes (1,342 delay cells; 88.7 ps before), with the balance that counts every flip-flop below a branch (commit 753e4e9); in the routed top they spread from 446.5 to 558.4 ps, and the skew through the hierarchy is 106.7 ps against 100 ps
+- the ECO stage on the routed top runs no `repair_design` (commit 34d0964): in the ECO of commit 6570ef4 it split long nets with small wire buffers that, without parasitics for the nets that it made (EST-0027), looked fast, and left -528.0 ps of setup at SS after extraction; the ECO's hold repair still times its new nets without parasitics, and its delay cells cost 43.9 ps of setup on run 7d, which the swap stage on the ECO's own extraction took back (record `top_route_6`)
+- the threshold-swap loop is written three times, in `flow/scripts/bank_eco.tcl`, `top_back_eco.tcl` and `top_back_swap.tcl`; moving it into one shared file would change an input of the signed-off bank's ECO stage and run it again
 - the ECO stages of both levels start their detailed route again after DRT-1231, with the wires of the named cell's neighbours freed (`flow/scripts/eco_route.tcl`); the bank built from the RTL on a new machine needed it once (run `bank_route_4`)
 - the top's port inputs have a minimum delay of zero at the mean clock arrival, so every `rsp_` and `req_` input needs about 60 ps of hold delay at SS (7,046 hold buffers after the tree in run `top_cts_2`); `gnt_ready` and `dlv_ready`, the receivers' ready inputs, reach logic ahead of their first register
-- the project's checks on the routed top before its ECO (run `top_route_5`): flat timing fails (func setup -268 ps at SS: `u_tracker.wr_data[173]`, one INVx4 driving the same pin of all four banks, 95 fF and 1,133 ps of slew at `u_bank2`; hold -45 ps at SS and -41 ps at FF; shift hold -9 ps at FF), the bank port budgets fail by up to 0.562 ns of setup and 0.464 ns of hold, skew through the hierarchy is 103.5 ps against 100 ps, the hub channels fail; SLVT (13.7% in the bank, 4.8% in the top) and the read latency on the final netlists (6 cycles) pass; the IR sum is 3.244% against 3% (`scripts/ir_sum.py`), and the scan shift through all 16 chains passes
+- the project's checks on the routed top after its ECO (run `top_route_6`): flat timing fails (func setup -285 ps at SS at `u_bank2`'s `wr_data`, one INVx4 driving the same pin of all four banks; hold -4 ps at FF in func and -1 ps at FF in shift; the 1,577 drivers without parasitics drive no load), the bank port budgets fail by up to 0.554 ns of setup and 0.461 ns of hold, skew through the hierarchy is 106.7 ps against 100 ps, the hub channels fail; SLVT (13.7% in the bank, 5.0% in the top) and the read latency on the final netlists (6 cycles) pass; the IR sum is 3.245% against 3% (`scripts/ir_sum.py`), and the scan shift through all 16 chains passes
 - the hub channels are 45.9 um and 26.4 um wide between the banks, sized from the bank pins they must carry, so `make utilization` fails; only the channel between `u_bank1` and `u_bank2` (11.6 um) is within 12 um
-- the top's cell count (69,029 after synthesis, 63,169 buffers and ties aside in the routed top of run `top_route_5`) is about four times the plan's estimate and over the locked size
+- the top's cell count (69,029 after synthesis, 63,169 buffers and ties aside in the routed top of run `top_route_6`) is about four times the plan's estimate and over the locked size
 - the locked planned sizes (`cells` = 44,000 for `rob_bank` and 32,000 for `rob_top`) are twice the specification's estimates of 22,000 per bank and 16,000 for the top's own cells; this stands as the row `cells_limit`
 - one QP streaming one-cell reads reaches one read in six cycles, against the plan's expectation of about one in four
 - surviving mutants, each equivalent by reading of the RTL: in the bank, `output_load` stuck high changes `rd_data` only in cycles without `rd_data_valid`, which the top never reads; in the top, `unlink_done` stuck high changes nothing after reset, and a constant inverted in the release of a delivered tag in `rob_order` leaves `delivered_flag` set on a free tag, which nothing reads before the next grant clears it
