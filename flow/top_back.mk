@@ -10,13 +10,14 @@ top_stage = mkdir -p $(TOP_DIR)/$(2) && \
 TOP_COMMON = $(FLOW_DIR)/scripts/top_back_corners.tcl $(FLOW_DIR)/scripts/top_back_reports.tcl \
   $(PROJECT_DIR)/constraints/rob_top_func.sdc $(BANK_VIEWS)/rob_bank_ss.lib $(BANK_VIEWS)/rob_bank_ff.lib
 
-.PHONY: top-cts top-grt top-route top-eco top-swap top-final
+.PHONY: top-cts top-grt top-route top-eco top-swap top-hold top-final
 
 top-cts: $(TOP_DIR)/cts/4_cts.odb
 top-grt: $(TOP_DIR)/route/5_1_grt.odb
 top-route: $(TOP_DIR)/route/5_2_route.odb
 top-eco: $(TOP_DIR)/route/5_3_eco.odb
 top-swap: $(TOP_DIR)/route/5_4_swap.odb
+top-hold: $(TOP_DIR)/route/5_5_hold.odb
 top-final: $(TOP_DIR)/final/6_final.gds
 
 # clock tree and timing repair
@@ -58,12 +59,19 @@ $(TOP_DIR)/route/5_4_swap.odb: $(call content,$(TOP_DIR)/route/5_3_eco.spef \
   $(FLOW_DIR)/scripts/top_back_swap.tcl $(TOP_COMMON))
 	$(call top_stage,top_back_swap,swap)
 
+# delay cells for the last hold misses with ample setup slack, and a partial
+# route around them
+$(TOP_DIR)/route/5_5_hold.odb: $(call content,$(TOP_DIR)/route/5_4_swap.odb $(TOP_DIR)/route/5_3_eco.spef \
+  $(FLOW_DIR)/scripts/top_back_hold.tcl $(FLOW_DIR)/scripts/eco_route.tcl $(TOP_COMMON))
+	$(call top_stage,top_back_hold,hold)
+
 # final database, parasitics, reports and GDS
 # The register files have no layout. The bank's GDS is merged once the bank
 # is routed; until then its cell is left empty as well.
 # TOP_FINAL_SOURCE names the routed database that the final stage starts
-# from: the swaps' after the ECO by default, or the route stage's for a
-# first look at a route before its ECO.
+# from: the swaps' after the ECO by default, the hold stage's
+# (TOP_FINAL_SOURCE=$(TOP_DIR)/route/5_5_hold.odb, not yet run to the end),
+# or the route stage's for a first look at a route before its ECO.
 TOP_FINAL_SOURCE ?= $(TOP_DIR)/route/5_4_swap.odb
 $(TOP_DIR)/final/6_final.odb: $(call content,$(TOP_FINAL_SOURCE) \
   $(FLOW_DIR)/scripts/top_back_final.tcl $(TOP_COMMON))
