@@ -70,7 +70,8 @@ $(TOP_DIR)/route/5_5_hold.odb: $(call content,$(TOP_DIR)/route/5_4_swap.odb $(TO
 # is routed; until then its cell is left empty as well.
 # TOP_FINAL_SOURCE names the routed database that the final stage starts
 # from: the swaps' after the ECO by default, the hold stage's
-# (TOP_FINAL_SOURCE=$(TOP_DIR)/route/5_5_hold.odb, not yet run to the end),
+# (TOP_FINAL_SOURCE=$(TOP_DIR)/route/5_5_hold.odb; its route on run 7d did
+# not converge),
 # or the route stage's for a first look at a route before its ECO.
 TOP_FINAL_SOURCE ?= $(TOP_DIR)/route/5_4_swap.odb
 $(TOP_DIR)/final/6_final.odb: $(call content,$(TOP_FINAL_SOURCE) \

@@ -55,7 +55,7 @@ Open, each in `signoff/pending` where sign-off judges it:
 - static IR drop of the top (run `top_route_6`, grid of commit d831939 with a whole M8 VDD strap under the notch): VDD 2.88% (20.2 mV at the supply pin of `u_tag_rec_ram`), VSS passes; with the bank's 0.361% the sum is over 3%
 - the top's clock: run 7d's global-route stage (record `top_grt_6`) balanced the top's flip-flops to a 1% to 99% spread of 30.2 ps at SS on global routes (1,342 delay cells; 88.7 ps before), with the balance that counts every flip-flop below a branch (commit 753e4e9); in the routed top they spread from 446.5 to 558.4 ps, and the skew through the hierarchy is 106.7 ps against 100 ps
 - the ECO stage on the routed top runs no `repair_design` (commit 34d0964): in the ECO of commit 6570ef4 it split long nets with small wire buffers that, without parasitics for the nets that it made (EST-0027), looked fast, and left -528.0 ps of setup at SS after extraction; the ECO's hold repair still times its new nets without parasitics, and its delay cells cost 43.9 ps of setup on run 7d, which the swap stage on the ECO's own extraction took back (record `top_route_6`)
-- `make top-hold` (`flow/scripts/top_back_hold.tcl`) gives each hold miss at FF left after the swaps a cell on its pin (an HB1xp67 with 150 ps of setup slack, a BUFx2 with 35 ps) and routes the nets near them again; on run 7d it found 8 misses (5 scan inputs with about 770 ps of setup slack, 3 data inputs with 37 to 45 ps) and released 1,448 nets, and its detailed route had not ended when this was written, so the final stage still starts from the swaps' database by default
+- `make top-hold` (`flow/scripts/top_back_hold.tcl`) gives each hold miss at FF left after the swaps a cell on its pin (an HB1xp67 with 150 ps of setup slack, a BUFx2 with 35 ps) and routes the nets near them again; on run 7d it found 8 misses (5 scan inputs with about 770 ps of setup slack, 3 data inputs with 37 to 45 ps) and released 1,448 nets; its detailed route stopped once on DRT-1231 (the scan enable pin of `u_order.head_flag[126]` without an access point, 426 more nets freed) and then did not converge: 58,263 violations after pass 0, 4,352 to 4,357 from pass 7 to pass 25 (shorts and spacing on M2 to M5), when it was stopped. The final stage still starts from the swaps' database by default, and the cause is open
 - the threshold-swap loop is written three times, in `flow/scripts/bank_eco.tcl`, `top_back_eco.tcl` and `top_back_swap.tcl`; moving it into one shared file would change an input of the signed-off bank's ECO stage and run it again
 - the ECO stages of both levels start their detailed route again after DRT-1231, with the wires of the named cell's neighbours freed (`flow/scripts/eco_route.tcl`); the bank built from the RTL on a new machine needed it once (run `bank_route_4`)
 - the top's port inputs have a minimum delay of zero at the mean clock arrival, so every `rsp_` and `req_` input needs about 60 ps of hold delay at SS (7,046 hold buffers after the tree in run `top_cts_2`); `gnt_ready` and `dlv_ready`, the receivers' ready inputs, reach logic ahead of their first register
