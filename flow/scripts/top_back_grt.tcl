@@ -148,7 +148,11 @@ unset_case_analysis [get_ports scan_en]
 # The hold buffers of the kit (HB1 to HB4) give several times the delay of a
 # BUFx2 in one cell; the platform bars them with every other xp cell.
 unset_dont_use [get_lib_cells {*/HB1xp67_ASAP7_75t_* */HB2xp67_ASAP7_75t_* */HB3xp67_ASAP7_75t_* */HB4xp67_ASAP7_75t_*}]
-repair_timing -hold -hold_margin 5 -max_buffer_percent 40 -verbose
+# In run 8 the repair fixed all but two endpoints by iteration 520 and then
+# went on inserting buffers at one scan input without gain (-4.480 ps from
+# iteration 310 to 930, when the session ended), so it is capped at 600
+# iterations; what is left goes to the hold stage after the detailed route.
+repair_timing -hold -hold_margin 5 -max_buffer_percent 40 -max_iterations 600 -verbose
 set_case_analysis 0 [get_ports scan_en]
 
 # Hold buffers on an input's shared stem (gnt_ready after the tree) lengthen
