@@ -97,7 +97,7 @@ top-congestion: top-place
 # every level to GDS, the full sign-off of each level, and the project's own checks
 .PHONY: signoff top-signoff
 top-signoff: $(BUILD_DIR)/rob_top/final/6_final.gds
-	signoff run signoff/rob_top.toml --out $(BUILD_DIR)/signoff/rob_top
+	signoff run signoff/rob_top.toml $(SIGNOFF_RECORD) --out $(BUILD_DIR)/signoff/rob_top
 
 signoff:
 	$(MAKE) bank-signoff

@@ -2,6 +2,9 @@ BANK_DIR = $(BUILD_DIR)/rob_bank
 BANK_CPUS ?= 0-7
 BANK_THREADS ?= 8
 BANK_VIEWS_FINAL = $(BANK_DIR)/views_final
+# each full sign-off of a level is recorded in runs/signoff.csv; SIGNOFF_RECORD=
+# on the command line leaves the record out
+SIGNOFF_RECORD ?= --record
 
 # one openroad session on the bank, pinned to its cores
 bank_stage = mkdir -p $(BANK_DIR)/$(2) && \
@@ -72,7 +75,7 @@ $(BANK_VIEWS_FINAL)/rob_bank_ff.lib: $(call content,$(BANK_DIR)/final/6_final.od
 	$(call bank_stage,bank_views,views_final,VIEW_CORNER=FF,_ff)
 
 bank-signoff: $(BANK_DIR)/final/6_final.gds $(BANK_VIEWS_FINAL)/rob_bank_ff.lib
-	taskset -c $(BANK_CPUS) signoff run signoff/rob_bank.toml --out $(BUILD_DIR)/signoff/rob_bank
+	taskset -c $(BANK_CPUS) signoff run signoff/rob_bank.toml $(SIGNOFF_RECORD) --out $(BUILD_DIR)/signoff/rob_bank
 
 # layout picture of the routed bank
 .PHONY: bank-final-image

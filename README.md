@@ -58,7 +58,7 @@ runs the function checks of both levels (`signoff run --only lock,design,bench,c
 
     make signoff
 
-rebuilds both levels to GDS, ECOs included, and runs sign-off and the project's checks (`make checks`: flat timing, port budgets, skew, SLVT, utilization, IR sum, latency on the final netlists, scan shift through every chain, each with a `-bad` target that must fail). It takes many hours. The stages start again when the content of an input changes, not its date (MD5 stamps under `build/stamps`). Single stages: `make top-place top-cts top-grt top-route top-eco top-swap top-hold top-final` and `make bank-final bank-views bank-signoff`.
+rebuilds both levels to GDS, ECOs included, and runs sign-off and the project's checks (`make checks`: flat timing, port budgets, skew, SLVT, utilization, IR sum, latency on the final netlists, scan shift through every chain, each with a `-bad` target that must fail). Each level's sign-off runs with `--record` and adds its row to `runs/signoff.csv` (`SIGNOFF_RECORD=` leaves it out). It takes many hours. The stages start again when the content of an input changes, not its date (MD5 stamps under `build/stamps`). Single stages: `make top-place top-cts top-grt top-route top-eco top-swap top-hold top-final` and `make bank-final bank-views bank-signoff`.
 
     make handoff
     make handoff-check
