@@ -7,6 +7,7 @@
 source $::env(FLOW_SCRIPTS)/top_back_corners.tcl
 source $::env(FLOW_SCRIPTS)/top_back_reports.tcl
 source $::env(FLOW_SCRIPTS)/vt_swap.tcl
+source $::env(FLOW_SCRIPTS)/port_clock_swap.tcl
 read_db $::env(LEVEL_DIR)/route/5_3_eco.odb
 read_spef -corner ss $::env(LEVEL_DIR)/route/5_3_eco.spef
 read_spef -corner ff $::env(LEVEL_DIR)/route/5_3_eco.spef
@@ -15,6 +16,13 @@ read_sdc $::env(SDC_FILE)
 set_false_path -hold -to [get_pins -of_objects [get_cells -filter "ref_name =~ SDFH*"] -filter "name == SE"]
 set swap $::env(LEVEL_DIR)/swap
 report_top_timing $swap/timing_before.txt
+
+# late port registers first, so that the setup swaps below see their clocks
+set clock_report [open $swap/port_clocks.txt w]
+set clock_swaps [swap_late_port_clocks $clock_report 40.0 2 3]
+close $clock_report
+puts "swap: $clock_swaps clock cells above late port registers swapped to SL"
+report_top_timing $swap/timing_port_clocks.txt
 
 # setup paths at ss and ff, both modes at once
 swap_thresholds -label swap -setup_margin 10.0 -hold_margin 4.0 -scenes {ss ff} -rounds 6 -hold_rounds 4 \

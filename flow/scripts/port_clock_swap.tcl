@@ -1,0 +1,102 @@
+# late port registers: faster clock cells above them, on extracted parasitics
+# The clock plan puts the registers on port paths at the mean arrival. On run
+# top_route_6 the dlv_data registers at the west end of one leaf net of
+# u_egress's output clock (a 147 um net on M5 and M6 with 12 leaf buffers and
+# delay cells) came up to 58.9 ps behind the port registers' mean after
+# extraction, while the global routes had put every port register within
+# 28.5 ps of it (trial top_clock_trial_3). A faster threshold flavour has the
+# same outline and pins, so the routing and the parasitics stand: the clock
+# cells within `levels` of each late register (its leaf buffer and the one
+# above) take the SL flavour, round by round, until no port register lies
+# more than late_ps behind the mean. The same trial took the latest port
+# register from +58.9 to +40.9 ps with 10 cells.
+
+# flip-flops on paths from the data inputs or to the outputs
+proc port_register_clock_pins {} {
+  set cells [dict create]
+  foreach pin [concat [get_fanout -from [all_inputs -no_clocks] -endpoints_only -flat] \
+                 [get_fanin -to [all_outputs] -startpoints_only -flat]] {
+    set cell [get_cells -quiet -of_objects $pin]
+    if {[llength $cell] == 1 && [string match SDFH* [get_property $cell ref_name]]} {
+      dict set cells [get_full_name $cell] 1
+    }
+  }
+  return [lmap name [dict keys $cells] {get_pins $name/CLK}]
+}
+
+# the clock cells that drive a clock pin, nearest first, up to the root
+proc clock_path_cells {pin} {
+  set cells {}
+  set net [[sta::sta_to_db_pin $pin] getNet]
+  while {$net ne "NULL"} {
+    set driver [$net getFirstOutput]
+    if {$driver eq "NULL"} {
+      break
+    }
+    set inst [$driver getInst]
+    lappend cells [$inst getName]
+    set input [$inst findITerm [expr {[string match ICG* [[$inst getMaster] getName]] ? "CLK" : "A"}]]
+    if {$input eq "NULL"} {
+      break
+    }
+    set net [$input getNet]
+  }
+  return $cells
+}
+
+proc port_arrival_stats {pins} {
+  set vals [lsort -real [lmap pin $pins {get_property $pin arrival_max_rise}]]
+  set sum 0.0
+  foreach val $vals {
+    set sum [expr {$sum + $val}]
+  }
+  set mean [expr {$sum / [llength $vals]}]
+  return [list $mean [expr {[lindex $vals 0] - $mean}] [expr {[lindex $vals end] - $mean}]]
+}
+
+proc swap_late_port_clocks {report late_ps levels rounds} {
+  set pins [port_register_clock_pins]
+  if {[llength $pins] == 0} {
+    error "no port registers found"
+  }
+  lassign [port_arrival_stats $pins] mean early late
+  puts $report [format "port registers: %d, mean arrival %.1f ps at ss, earliest %+.1f ps, latest %+.1f ps" \
+    [llength $pins] $mean $early $late]
+  set swapped 0
+  for {set round 0} {$round < $rounds} {incr round} {
+    set names [dict create]
+    set count 0
+    foreach pin $pins {
+      if {[get_property $pin arrival_max_rise] - $mean > $late_ps} {
+        incr count
+        foreach name [lrange [clock_path_cells $pin] 0 [expr {$levels - 1}]] {
+          dict set names $name 1
+        }
+      }
+    }
+    set changed 0
+    foreach name [dict keys $names] {
+      set cell [get_cells $name]
+      set master [get_property $cell ref_name]
+      if {![regexp {^(.+_ASAP7_75t_)(L|R)$} $master -> base flavour]} {
+        continue
+      }
+      set target [get_lib_cells -quiet */${base}SL]
+      if {[llength $target] == 0} {
+        continue
+      }
+      replace_cell $cell [lindex $target 0]
+      puts $report "  $name: $master to [get_property [lindex $target 0] name]"
+      incr changed
+    }
+    lassign [port_arrival_stats $pins] mean early late
+    puts $report [format "round %d: %d port registers over %.1f ps behind the mean, %d clock cells swapped; mean %.1f ps, earliest %+.1f ps, latest %+.1f ps" \
+      $round $count $late_ps $changed $mean $early $late]
+    flush $report
+    incr swapped $changed
+    if {$changed == 0} {
+      break
+    }
+  }
+  return $swapped
+}
