@@ -46,4 +46,4 @@ that rests on them is an estimate.
 | [top_route_7](top_route_7.rst) | rob_top | 217d687 | hold stage on run 7d with the route restarted in a fresh session, final stage; not kept | -17.9 ps (flow, SS) | -68.7 ps | -3.6 ps FF (1 endpoint) | - (ECO) | 2 router violations | 8 hold cells, 1,874 nets rerouted |
 | [bank_route_5](bank_route_5.rst) | rob_bank | 583dd41 | ECO with the shared threshold swaps on run bank_route_4's route, ECO timing on its own extraction, GDS, views, full sign-off (PASS) | +13.0 ps (sign-off, SS) | 0 | +8.0 ps FF | 0 | 0 | 14,873 placed cells, 58.2%, IR 0.361%, final database equal to bank_route_4's |
 | [top_grt_8](top_grt_8.rst) | rob_top | 065adfc | run 8 from synthesis through the tree and the global-route stage's balance and setup repair (hold repair still running) | +3.8 ps (global routes, after repair) | - | -4.7 ps FF (tree stage) | 207 (first route) | not run | 2,333 + 883 bank pin buffers, 2,337 clock delay cells |
-| [top_clock_trial_3](top_clock_trial_3.rst) | rob_top | (this commit) | trial on run 7d: late port registers traced to one 147 um leaf net of u_egress's output clock; SL clock cells above them in the swap stage | +2.6 ps after the swap stage (extracted) | 0 | -3.0 ps FF | - | not run | latest port register +58.9 to +40.9 ps, 10 clock cells |
+| [top_clock_trial_3](top_clock_trial_3.rst) | rob_top | f976ba6 | trial on run 7d: late port registers traced to one 147 um leaf net of u_egress's output clock; SL clock cells above them in the swap stage | +2.6 ps after the swap stage (extracted) | 0 | -3.0 ps FF | - | not run | latest port register +58.9 to +40.9 ps, 10 clock cells |
