@@ -69,7 +69,8 @@ $(TOP_DIR)/route/5_3_eco.spef: $(call content,$(TOP_DIR)/route/5_3_eco.odb \
 	$(call top_stage,top_extract_eco,swap)
 
 $(TOP_DIR)/route/5_4_swap.odb: $(call content,$(TOP_DIR)/route/5_3_eco.spef \
-  $(FLOW_DIR)/scripts/top_back_swap.tcl $(FLOW_DIR)/scripts/vt_swap.tcl $(FLOW_DIR)/scripts/port_clock_swap.tcl $(TOP_COMMON))
+  $(FLOW_DIR)/scripts/top_back_swap.tcl $(FLOW_DIR)/scripts/vt_swap.tcl $(FLOW_DIR)/scripts/port_clock_swap.tcl \
+  $(FLOW_DIR)/scripts/hold_flop_swap.tcl $(TOP_COMMON))
 	$(call top_stage,top_back_swap,swap)
 
 # delay cells for the last hold misses with ample setup slack, and a partial

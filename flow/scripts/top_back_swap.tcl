@@ -8,6 +8,7 @@ source $::env(FLOW_SCRIPTS)/top_back_corners.tcl
 source $::env(FLOW_SCRIPTS)/top_back_reports.tcl
 source $::env(FLOW_SCRIPTS)/vt_swap.tcl
 source $::env(FLOW_SCRIPTS)/port_clock_swap.tcl
+source $::env(FLOW_SCRIPTS)/hold_flop_swap.tcl
 read_db $::env(LEVEL_DIR)/route/5_3_eco.odb
 read_spef -corner ss $::env(LEVEL_DIR)/route/5_3_eco.spef
 read_spef -corner ff $::env(LEVEL_DIR)/route/5_3_eco.spef
@@ -27,5 +28,12 @@ report_top_timing $swap/timing_port_clocks.txt
 # setup paths at ss and ff, both modes at once
 swap_thresholds -label swap -setup_margin 10.0 -hold_margin 4.0 -scenes {ss ff} -rounds 6 -hold_rounds 4 \
   -scan_en free
+
+# hold paths within the margin that the swaps above leave, by their launching
+# flip-flops
+set flop_report [open $swap/hold_flops.txt w]
+set flop_swaps [swap_hold_launch_flops $flop_report 10.0 4.0 {ss ff} 4]
+close $flop_report
+puts "swap: $flop_swaps flip-flops launching hold paths within 4 ps swapped to a slower threshold"
 report_top_timing $swap/timing_after.txt
 write_db $::env(LEVEL_DIR)/route/5_4_swap.odb
