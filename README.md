@@ -39,6 +39,7 @@ What the flow now does about them, each judged short of a detailed route unless 
 - Bank pins: a buffer beside every bank input whose net reaches another bank or a far driver, and every bank output whose net spans more than 30 um, ahead of the first global route (`flow/scripts/top_bank_buffers.tcl`, record `top_grt_7`).
 - Clock leaves of at most 12 flip-flops within 20 um (record `top_cts_4`); the clock plan is in the specification, section Clock plan.
 - Port registers: the swap stage gives the leaf buffer and the cell above each port register more than 40 ps behind the port registers' mean the SL flavour, on the ECO's extraction, before the setup swaps. The late registers are `dlv_data` registers at the west end of one long leaf net of `u_egress`'s output clock, and only extraction shows them late. On run 7d's ECO database the latest port register went from +58.9 to +40.9 ps of the mean with 10 cells, and setup came back to +2.6 ps through the swaps (record `top_clock_trial_3`); no top with it is routed and signed off yet.
+- Hold at FF: the hold misses left after the swaps run from a flip-flop straight into the next scan input, with no cell between them. The swap stage now gives the launching flip-flop of each hold path within 4 ps the next slower flavour where setup keeps its margin; on run 7d's ECO database FF hold went from -3.0 to +1.0 ps with setup unchanged at +2.6 ps (record `top_swap_trial_1`).
 - The global-route stage's hold repair is capped at 600 iterations: in run 8 it fixed all but two endpoints by iteration 520 and then looped at one scan input (commit ce182d8).
 - The notch obstruction covers the vertical tracks within two pitches of its west edge (commit 06c545b), against the M2 spacing errors there.
 - The ECO and hold stages restart a stopped detailed route in a fresh session; the hold stage's route then converged to 2 violations, but its buffers cost setup, so the final stays on the swap stage's database (record `top_route_7`).
