@@ -1373,8 +1373,16 @@ and the model's latest path is 248.4 ps.
      - On global routes, delay cells first on the gated branches and then on
        the leaves, until 90% of the flip-flops lie within 30 ps at SS. The
        port registers share the leaves of the other flip-flops, so they lie
-       at the mean arrival within that spread, and within the 50 ps port
-       skew limit.
+       at the mean arrival within that spread.
+   * - Port registers
+     - After the ECO, on its extraction: each port register more than 40 ps
+       behind the port registers' mean has its leaf buffer and the buffer
+       above it swapped to the SL flavour, which keeps outline, pins and
+       routes, so that every port register stays within the 50 ps port skew
+       limit. Extraction put the ``dlv_data`` registers at the far end of a
+       long leaf net of the egress output clock about 46 ps later than the
+       global routes, where the balance could not see them (record
+       ``top_clock_trial_3``).
 
 The input minimum delays count from the mean arrival at the port registers,
 so every port register that is clocked late also costs hold cells on its
