@@ -1376,7 +1376,7 @@ and the model's latest path is 248.4 ps.
        at the mean arrival within that spread.
    * - Port registers
      - After the ECO, on its extraction: each port register more than 40 ps
-       behind the port registers' mean has its leaf buffer and the buffer
+       behind the port registers' mean has its leaf buffer and the clock cell
        above it swapped to the SL flavour, which keeps outline, pins and
        routes, so that every port register stays within the 50 ps port skew
        limit. Extraction put the ``dlv_data`` registers at the far end of a
