@@ -7,6 +7,12 @@ top_stage = mkdir -p $(TOP_DIR)/$(2) && \
     RUN_LOG_NAME_STEM=$(1) $(3) && \
   cp $(TOP_DIR)/orfs/logs/asap7/rob_top/base/$(1).log $(TOP_DIR)/$(2)/$(1).log
 
+# the same, stopped after $(3) minutes (exit status 124)
+top_stage_limited = mkdir -p $(TOP_DIR)/$(2) && \
+  timeout -k 60 $(3)m taskset -c $(TOP_CPUS) $(call orfs,rob_top) run RUN_SCRIPT=$(FLOW_DIR)/scripts/$(1).tcl \
+    RUN_LOG_NAME_STEM=$(1) $(4) && \
+  cp $(TOP_DIR)/orfs/logs/asap7/rob_top/base/$(1).log $(TOP_DIR)/$(2)/$(1).log
+
 # an ECO stage whose detailed route stopped on DRT-1231 leaves a restart
 # database, and the route starts again in a session of its own
 top_eco_stage = rm -f $(TOP_DIR)/$(2)/restart.odb $(TOP_DIR)/$(2)/restart_in.odb && \
@@ -39,10 +45,19 @@ $(TOP_DIR)/cts/4_cts.odb: $(call content,$(TOP_DIR)/place/3_place.odb \
 	$(call top_stage,top_back_cts,cts)
 
 # global routing, repair, antennas and fill; detailed routing
+# The hold repair and the rest of the stage run in a second session, which
+# is stopped after GRT_HOLD_MINUTES and then run again without the hold
+# repair: the repair can loop without end (record top_grt_8).
+GRT_HOLD_MINUTES ?= 90
 $(TOP_DIR)/route/5_1_grt.odb: $(call content,$(TOP_DIR)/cts/4_cts.odb \
-  $(FLOW_DIR)/scripts/top_back_grt.tcl $(FLOW_DIR)/scripts/top_back_grt_finish.tcl \
+  $(FLOW_DIR)/scripts/top_back_grt.tcl $(FLOW_DIR)/scripts/top_back_grt_hold.tcl \
+  $(FLOW_DIR)/scripts/top_back_grt_finish.tcl \
   $(FLOW_DIR)/scripts/clock_balance.tcl $(FLOW_DIR)/scripts/top_bank_buffers.tcl $(TOP_COMMON))
 	$(call top_stage,top_back_grt,route)
+	$(call top_stage_limited,top_back_grt_hold,route,$(GRT_HOLD_MINUTES),GRT_HOLD_REPAIR=1) || { \
+	  status=$$?; test $$status -eq 124 || exit $$status; \
+	  echo "grt: the hold session stopped after $(GRT_HOLD_MINUTES) minutes; it runs again without the hold repair"; \
+	  $(call top_stage,top_back_grt_hold,route,GRT_HOLD_REPAIR=0); }
 
 $(TOP_DIR)/route/5_2_route.odb: $(call content,$(TOP_DIR)/route/5_1_grt.odb \
   $(FLOW_DIR)/scripts/top_back_route.tcl $(FLOW_DIR)/scripts/top_pin_edges.tcl)

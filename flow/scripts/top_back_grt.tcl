@@ -143,42 +143,9 @@ estimate_parasitics -global_routing
 
 repair_timing -setup -setup_margin 10 -repair_tns 100 -verbose
 
-# hold with scan_en free, as after the tree
-unset_case_analysis [get_ports scan_en]
-# The hold buffers of the kit (HB1 to HB4) give several times the delay of a
-# BUFx2 in one cell; the platform bars them with every other xp cell.
-unset_dont_use [get_lib_cells {*/HB1xp67_ASAP7_75t_* */HB2xp67_ASAP7_75t_* */HB3xp67_ASAP7_75t_* */HB4xp67_ASAP7_75t_*}]
-# In run 8 the repair fixed all but two endpoints by iteration 520 and then
-# went on inserting buffers at one scan input without gain (-4.480 ps from
-# iteration 310 to 930, when the session ended), so it is capped at 600
-# iterations; what is left goes to the hold stage after the detailed route.
-repair_timing -hold -hold_margin 5 -max_buffer_percent 40 -max_iterations 600 -verbose
-set_case_analysis 0 [get_ports scan_en]
-
-# Hold buffers on an input's shared stem (gnt_ready after the tree) lengthen
-# its setup paths, so setup is repaired once more after hold.
-repair_timing -setup -setup_margin 5 -repair_tns 100 -verbose
-global_route -start_incremental -allow_congestion
-detailed_placement
-global_route -end_incremental -congestion_iterations $::env(GRT_ITERATIONS) -allow_congestion \
-  -congestion_report_file $::env(LEVEL_DIR)/route/congestion_after_repair.rpt
-
-# the nets that the hold buffers and the second route lengthened
-# After the delay cells of the clock balance, this repair stopped with
-# RSZ-0074 (a net whose global route reached 11 of its 15 pins) in the first
-# run of that stage (run top_grt_5). On that error every net is routed again
-# from the start and the repair runs once more; a second error stops the
-# stage.
-estimate_parasitics -global_routing
-if {[catch {repair_design -slew_margin 20 -cap_margin 20 -verbose} message]} {
-  if {![string match "*RSZ-0074*" $message]} {
-    error $message
-  }
-  puts "grt: repair_design stopped ($message); every net is routed again"
-  global_route -congestion_iterations $::env(GRT_ITERATIONS) -allow_congestion
-  estimate_parasitics -global_routing
-  repair_design -slew_margin 20 -cap_margin 20 -verbose
-}
-detailed_placement
-
-source $::env(FLOW_SCRIPTS)/top_back_grt_finish.tcl
+# The hold repair and the rest of the stage run in a session of their own
+# (top_back_grt_hold.tcl), which the makefile stops after GRT_HOLD_MINUTES.
+# In run 8 the hold repair had fixed all but two endpoints by its 520th
+# iteration and then went on without end at one scan input (-4.480 ps),
+# and neither -max_iterations nor -max_passes ended it (record top_grt_8).
+write_db $::env(LEVEL_DIR)/route/5_1_grt_setup.odb
