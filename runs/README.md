@@ -45,6 +45,6 @@ that rests on them is an estimate.
 | [top_ir_trial_3](top_ir_trial_3.rst) | rob_top | 18867d0 | OpenROAD IR analysis of grid variants on run 7a's placement | - | - | - | - | - | VDD worst 12.3 mV as rebuilt, 12.3 with the mesh every 7.5 um, 11.8 with M5 pairs every 1.08 um |
 | [top_route_7](top_route_7.rst) | rob_top | 217d687 | hold stage on run 7d with the route restarted in a fresh session, final stage; not kept | -17.9 ps (flow, SS) | -68.7 ps | -3.6 ps FF (1 endpoint) | - (ECO) | 2 router violations | 8 hold cells, 1,874 nets rerouted |
 | [bank_route_5](bank_route_5.rst) | rob_bank | 583dd41 | ECO with the shared threshold swaps on run bank_route_4's route, ECO timing on its own extraction, GDS, views, full sign-off (PASS) | +13.0 ps (sign-off, SS) | 0 | +8.0 ps FF | 0 | 0 | 14,873 placed cells, 58.2%, IR 0.361%, final database equal to bank_route_4's |
-| [top_grt_8](top_grt_8.rst) | rob_top | 065adfc | run 8 from synthesis through the tree and the global-route stage's balance and setup repair (hold repair still running) | +3.8 ps (global routes, after repair) | - | -4.7 ps FF (tree stage) | 207 (first route) | not run | 2,333 + 883 bank pin buffers, 2,337 clock delay cells |
+| [top_grt_8](top_grt_8.rst) | rob_top | 065adfc, ce182d8 | run 8 from synthesis through the global-route stage; its hold repair looped at one scan input and was ended from outside at iteration 950 | -104.5 ps (after the full global route) | -1,770.9 ps | -33.5 ps FF | 207 (first route), 203 (final) | not run | 86,355 cells before fill, 78,006 um2; 2,337 clock delay cells |
 | [top_clock_trial_3](top_clock_trial_3.rst) | rob_top | f976ba6 | trial on run 7d: late port registers traced to one 147 um leaf net of u_egress's output clock; SL clock cells above them in the swap stage | +2.6 ps after the swap stage (extracted) | 0 | -3.0 ps FF | - | not run | latest port register +58.9 to +40.9 ps, 10 clock cells |
 | [top_swap_trial_1](top_swap_trial_1.rst) | rob_top | 64d2368 | trial: swap stage with port-register clock swaps and slower launching flip-flops, on run 7d's ECO database | +2.6 ps (extracted) | 0 | +1.0 ps FF | - | not run | 10 clock cells, 230 faster cells, 74 slower flip-flops; latest port register +40.9 ps |
