@@ -1377,9 +1377,10 @@ and the model's latest path is 248.4 ps.
    * - Port registers
      - After the ECO, on its extraction: each port register more than 40 ps
        behind the port registers' mean has its leaf buffer and the clock cell
-       above it swapped to the SL flavour, which keeps outline, pins and
-       routes, so that every port register stays within the 50 ps port skew
-       limit. Extraction put the ``dlv_data`` registers at the far end of a
+       above it swapped to the SL flavour, and each one more than 40 ps
+       ahead of it has the same cells swapped to the next slower flavour.
+       A swap keeps outline, pins and routes, and every port register stays
+       within the 50 ps port skew limit. Extraction put the ``dlv_data`` registers at the far end of a
        long leaf net of the egress output clock about 46 ps later than the
        global routes, where the balance could not see them (record
        ``top_clock_trial_3``).

@@ -75,3 +75,24 @@ ps) on the paths into them; the stage's setup swaps then took it back to
 ``top_route_6``). FF hold stays at -3.0 ps with TNS -8.7 ps (-13.0 ps
 before). This database was not routed or signed off; the port skew figure
 above is the stage's own measure, not sign-off's.
+
+Early port registers
+--------------------
+
+The same step now also gives the cells above a port register more than the
+limit ahead of the mean the next slower flavour (SL to L, L to R); a cell
+above both late and early registers is left alone. Run 8's global routes
+showed a port register 62 ps ahead of the mean (record ``top_grt_8``), which
+the late rule alone cannot help. Trial with the limit at 25 ps instead of 40
+(so that run 7d, whose earliest port register is -29.7 ps, exercises it), on
+run 7d's ECO database (``build/exp9/portclk_trial.tcl``)::
+
+    port registers: 1399, mean arrival 499.5 ps at ss, earliest -29.7 ps, latest +58.9 ps
+    round 0: 136 port registers over 25.0 ps behind the mean and 99 ahead, 26 clock cells swapped;
+             mean 498.7 ps, earliest -19.3 ps, latest +40.5 ps
+    round 1: 74 port registers over 25.0 ps behind the mean and 0 ahead, 0 clock cells swapped
+
+Eight cells above the early ``u_ingress`` port registers took the R flavour
+(four leaf buffers and four delay cells) and two above ``u_egress`` entry 4.
+Setup and hold after these swaps were not measured in this trial; the swap
+stage's own setup and hold swaps follow them.

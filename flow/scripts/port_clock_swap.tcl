@@ -8,7 +8,8 @@
 # same outline and pins, so the routing and the parasitics stand: the clock
 # cells within `levels` of each late register (its leaf buffer and the one
 # above) take the SL flavour, round by round, until no port register lies
-# more than late_ps behind the mean. The same trial took the latest port
+# more than late_ps behind the mean; those more than late_ps ahead of it take
+# a slower flavour on the same cells. The same trial took the latest port
 # register from +58.9 to +40.9 ps with 10 cells.
 
 # flip-flops on paths from the data inputs or to the outputs
@@ -54,6 +55,9 @@ proc port_arrival_stats {pins} {
   return [list $mean [expr {[lindex $vals 0] - $mean}] [expr {[lindex $vals end] - $mean}]]
 }
 
+# Port registers more than late_ps ahead of the mean take the next slower
+# flavour on the same cells (SL to L, L to R), which makes them later.
+set port_clock_slower {SL L L R}
 proc swap_late_port_clocks {report late_ps levels rounds} {
   set pins [port_register_clock_pins]
   if {[llength $pins] == 0} {
@@ -66,22 +70,42 @@ proc swap_late_port_clocks {report late_ps levels rounds} {
   for {set round 0} {$round < $rounds} {incr round} {
     set names [dict create]
     set count 0
+    set early_count 0
     foreach pin $pins {
-      if {[get_property $pin arrival_max_rise] - $mean > $late_ps} {
-        incr count
+      set offset [expr {[get_property $pin arrival_max_rise] - $mean}]
+      if {abs($offset) > $late_ps} {
+        incr [expr {$offset > 0 ? "count" : "early_count"}]
         foreach name [lrange [clock_path_cells $pin] 0 [expr {$levels - 1}]] {
-          dict set names $name 1
+          # a cell above both late and early registers is left alone
+          if {[dict exists $names $name] && [dict get $names $name] != ($offset > 0)} {
+            dict set names $name -1
+          } elseif {![dict exists $names $name]} {
+            dict set names $name [expr {$offset > 0}]
+          }
         }
       }
     }
     set changed 0
-    foreach name [dict keys $names] {
-      set cell [get_cells $name]
-      set master [get_property $cell ref_name]
-      if {![regexp {^(.+_ASAP7_75t_)(L|R)$} $master -> base flavour]} {
+    dict for {name late} $names {
+      if {$late < 0} {
         continue
       }
-      set target [get_lib_cells -quiet */${base}SL]
+      set cell [get_cells $name]
+      set master [get_property $cell ref_name]
+      if {![regexp {^(.+_ASAP7_75t_)(SL|L|R)$} $master -> base flavour]} {
+        continue
+      }
+      if {$late} {
+        set flavour [expr {$flavour eq "SL" ? "" : "SL"}]
+      } elseif {[dict exists $::port_clock_slower $flavour]} {
+        set flavour [dict get $::port_clock_slower $flavour]
+      } else {
+        set flavour ""
+      }
+      if {$flavour eq ""} {
+        continue
+      }
+      set target [get_lib_cells -quiet */$base$flavour]
       if {[llength $target] == 0} {
         continue
       }
@@ -90,8 +114,8 @@ proc swap_late_port_clocks {report late_ps levels rounds} {
       incr changed
     }
     lassign [port_arrival_stats $pins] mean early late
-    puts $report [format "round %d: %d port registers over %.1f ps behind the mean, %d clock cells swapped; mean %.1f ps, earliest %+.1f ps, latest %+.1f ps" \
-      $round $count $late_ps $changed $mean $early $late]
+    puts $report [format "round %d: %d port registers over %.1f ps behind the mean and %d ahead, %d clock cells swapped; mean %.1f ps, earliest %+.1f ps, latest %+.1f ps" \
+      $round $count $late_ps $early_count $changed $mean $early $late]
     flush $report
     incr swapped $changed
     if {$changed == 0} {
