@@ -34,13 +34,14 @@ Signed off: `rob_bank` (`signoff run signoff/rob_bank.toml --record`: SIGNOFF PA
 
 Not signed off: `rob_top` and the flat run. The top's full sign-off of run `top_route_6` reads SIGNOFF OPEN (23 checks pass; slack, clocks, electrical, routing and ir fail), and the project's checks fail on flat timing, port budgets, skew and the IR sum. Each item is a row in `signoff/pending`.
 
-What the flow now does about them, each judged short of a detailed route unless stated. Run 8 (record `top_grt_8`) carries all of them from synthesis of commit 06c545b and was in its global-route stage at commit 4cabb0c (setup +3.8 ps at SS on global routes after repair, first-route overflow 207); no top with them is routed yet.
+What the flow now does about them, each judged short of a detailed route unless stated. Run 8 (record `top_grt_8`) carries them from synthesis of commit 06c545b through its global-route stage (SS setup -104.5 ps and FF hold -33.5 ps after the stage's full global route, 203 gcell edges over); its detailed route was running at commit 14cacc3, and no top with these changes is routed yet.
 
 - Bank pins: a buffer beside every bank input whose net reaches another bank or a far driver, and every bank output whose net spans more than 30 um, ahead of the first global route (`flow/scripts/top_bank_buffers.tcl`, record `top_grt_7`).
 - Clock leaves of at most 12 flip-flops within 20 um (record `top_cts_4`); the clock plan is in the specification, section Clock plan.
 - Port registers: the swap stage gives the leaf buffer and the cell above each port register more than 40 ps behind the port registers' mean the SL flavour, on the ECO's extraction, before the setup swaps. The late registers are `dlv_data` registers at the west end of one long leaf net of `u_egress`'s output clock, and only extraction shows them late. On run 7d's ECO database the latest port register went from +58.9 to +40.9 ps of the mean with 10 cells, and setup came back to +2.6 ps through the swaps (record `top_clock_trial_3`); no top with it is routed and signed off yet.
 - Hold at FF: the hold misses left after the swaps run from a flip-flop straight into the next scan input, with no cell between them. The swap stage now gives the launching flip-flop of each hold path within 4 ps the next slower flavour where setup keeps its margin; on run 7d's ECO database FF hold went from -3.0 to +1.0 ps with setup unchanged at +2.6 ps (record `top_swap_trial_1`).
-- The global-route stage's hold repair is capped at 600 iterations: in run 8 it fixed all but two endpoints by iteration 520 and then looped at one scan input (commit ce182d8).
+- The global-route stage's hold repair runs in a session of its own, which the makefile stops after 90 minutes (`GRT_HOLD_MINUTES`) and then runs again without the hold repair. In run 8 the repair fixed all but two endpoints by iteration 520 and then looped at one scan input, and no option of the command ended the loop (record `top_grt_8`).
+- Early port registers take the next slower flavour on the same clock cells in the swap stage (record `top_clock_trial_3`).
 - The notch obstruction covers the vertical tracks within two pitches of its west edge (commit 06c545b), against the M2 spacing errors there.
 - The ECO and hold stages restart a stopped detailed route in a fresh session; the hold stage's route then converged to 2 violations, but its buffers cost setup, so the final stays on the swap stage's database (record `top_route_7`).
 - The top's VDD drop lies below the mesh, around the register files (record `top_ir_trial_3`); it is not yet fixed.
