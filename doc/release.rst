@@ -146,7 +146,11 @@ estimates where they are timing.
        their paths could take a slower threshold in the swap stage. The hold
        stage (``make top-hold``), which puts a cell on each pin, did not
        converge in its detailed route (4,352 violations from pass 7 to
-       pass 25), so the final stage keeps the swaps' database
+       pass 25), so the final stage keeps the swaps' database. Every miss
+       runs from a flip-flop straight into the next scan input; the swap
+       stage now gives the launching flip-flop a slower flavour, which took
+       run 7d's FF hold to +1.0 ps (record ``top_swap_trial_1``), not yet on
+       a signed-off database
    * - ``rob_top:electrical``
      - 86 pins over the 320 ps slew limit at SS, 43 at TT and 49 at FF, the
        worst 638.5 ps at the end of ``u_bank0``'s ``rd_data[396]``. No pin is
@@ -159,10 +163,15 @@ estimates where they are timing.
        50 ps (61 of 1,398 port registers over at SS, the worst
        ``u_egress.dlv_data[4]``). Clock slew 107.2 ps at TT against 60 ps
        at ``u_admit.gnt_data[14]`` (101 clock pins over)
-     - The branch balance reached a 1% to 99% spread of 30.2 ps at SS on
-       global routes (run ``top_grt_6``), but the routes that followed moved
-       the arrivals again, and the balance is not repeated on the routed
-       clock. No cause of the clock slew is recorded yet
+     - The late registers are ``dlv_data`` registers at the far end of a
+       147 um leaf net of the egress output clock, which extraction puts
+       about 46 ps later than the global routes did, so the balance on
+       global routes could not see them. The swap stage now swaps the clock
+       cells above late and early port registers to another flavour (latest
+       +58.9 to +40.9 ps on run 7d, record ``top_clock_trial_3``). The
+       worst clock slew came from a leaf of 15 flip-flops up the hub
+       column; leaves are now held to 12 flip-flops within 20 um (record
+       ``top_cts_4``). Neither is on a signed-off database yet
    * - ``rob_top:routing``
      - 1 M2 spacing error between ``u_tracker.wr_data[442]`` and the notch's
        obstruction on its west edge, at x = 141.359 um (3 before the ECO,
