@@ -115,5 +115,22 @@ The detailed route started from this database at 15:42 (8 threads), with
 setup not nearly met; the ECO and swap stages are to take the rest (in run
 ``top_route_6`` they took -41.3 ps to +2.6 ps).
 
-Not run when this record was written: the detailed route (running), the
+Detailed route, while it ran
+----------------------------
+
+Violations after each of the first 14 passes (8 threads, from 15:42)::
+
+    54,676  18,110  16,846  3,332  1,611  1,172  834  643  526  522  409  234  193  132
+
+Run 7d's route stood at 559 after pass 3. The router's report after pass 10
+(``route_drc.rpt-10.rpt``, 409 violations: 174 end-of-line keep-out, 91
+shorts, 75 metal spacing, 38 end-of-line spacing, 22 cut spacing) puts all
+of them at x = 100 to 120 um, y = 120 to 180 um, in the hub below the
+register files. The overflow of the stage's full global route lies there
+too (100 of its 156 gcell entries), and the nets that the congestion report
+names there are bank-pin buffer nets, ``u_tracker.wr_data`` and
+``u_egress.cross_select``: the bank-pin buffers of this run crowd the hub
+where the write data and the egress crossbar already run.
+
+Not run when this record was written: the end of the detailed route, the
 ECO, the swap and final stages, sign-off and the project's checks.
