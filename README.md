@@ -4,7 +4,7 @@ Chilkoot-ROB is the RDMA read reorder buffer of one 400G SmartNIC port, in ASAP7
 
 ![rob_top routed](runs/images/rob_top_route_6.png)
 
-The picture is the routed top of run `top_route_6`: the L with the transport engine's notch in the northeast, three banks in the west arm and one in the south arm, and the top's logic in the hub channels and below the notch. The bank partition is signed off (run `bank_route_4`). The top is routed to GDS and is **not signed off**: its full sign-off reads SIGNOFF OPEN, and each check that fails stands in `signoff/pending` with its figure. `make signoff` has not yet run from a clean checkout.
+The picture is the routed top of run `top_route_6`: the L with the transport engine's notch in the northeast, three banks in the west arm and one in the south arm, and the top's logic in the hub channels and below the notch. The bank partition is signed off (run `bank_route_4`). The top is routed to GDS and is **not signed off**: its full sign-off reads SIGNOFF OPEN, and each check that fails stands in `signoff/pending` with its figure. From a fresh checkout, `make bank-signoff` rebuilt the bank to SIGNOFF PASS with the same figures in 1 h 35 min (record `clean_build_1`); `make signoff` has taken the top through its global-route stage and has not yet run to the end.
 
 ## Targets and results
 
