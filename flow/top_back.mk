@@ -152,3 +152,20 @@ top-clock-trial: $(TOP_DIR)/cts/4_cts.odb $(FLOW_DIR)/scripts/top_clock_trial.tc
 	  BALANCE='$(CLOCK_TRIAL_BALANCE)' ROUNDS=$(CLOCK_TRIAL_ROUNDS) PCT=$(CLOCK_TRIAL_PCT) \
 	  STEP_PS=$(CLOCK_TRIAL_STEP_PS) DELAY_CELL=$(CLOCK_TRIAL_CELL) && \
 	cp $(TOP_DIR)/orfs/logs/asap7/rob_top/base/clock_trial_$(CLOCK_TRIAL).log $(TOP_DIR)/clock_trial/
+
+# trial of the hub junction's repair buffers on the global-route stage's
+# database: the global route again as it stands, with the buffers padded, and
+# with them moved along x (flow/scripts/top_hub_trial.tcl); the database is
+# not kept, the congestion reports go to hub_trial/
+HUB_TRIAL_MODES ?= base pad spread
+HUB_TRIAL_WINDOW ?= 95 125 130 175
+HUB_TRIAL_PAD ?= 4
+.PHONY: top-hub-trial
+top-hub-trial: $(TOP_DIR)/route/5_1_grt.odb $(FLOW_DIR)/scripts/top_hub_trial.tcl
+	mkdir -p $(TOP_DIR)/hub_trial && \
+	for mode in $(HUB_TRIAL_MODES); do \
+	  taskset -c $(TOP_CPUS) $(call orfs,rob_top) run RUN_SCRIPT=$(FLOW_DIR)/scripts/top_hub_trial.tcl \
+	    RUN_LOG_NAME_STEM=hub_trial_$$mode HUB_TRIAL_MODE=$$mode HUB_TRIAL_WINDOW='$(HUB_TRIAL_WINDOW)' \
+	    HUB_TRIAL_PAD=$(HUB_TRIAL_PAD) && \
+	  cp $(TOP_DIR)/orfs/logs/asap7/rob_top/base/hub_trial_$$mode.log $(TOP_DIR)/hub_trial/ || exit 1; \
+	done
