@@ -169,3 +169,28 @@ top-hub-trial: $(TOP_DIR)/route/5_1_grt.odb $(FLOW_DIR)/scripts/top_hub_trial.tc
 	    HUB_TRIAL_PAD=$(HUB_TRIAL_PAD) && \
 	  cp $(TOP_DIR)/orfs/logs/asap7/rob_top/base/hub_trial_$$mode.log $(TOP_DIR)/hub_trial/ || exit 1; \
 	done
+
+# trial of a placement keep-out in the hub: the placed top as built and the
+# top placed again with KEEPOUT_TRIAL_BOXES kept free of cells, each given the
+# global-route stage's bank pin buffers and routed globally
+# (flow/scripts/top_keepout_trial.tcl, top_place_grt_trial.tcl); the trial's
+# placement lies in keepout_trial/, the congestion reports in place_trial/
+KEEPOUT_TRIAL_BOXES ?= 98 127.2 116 172
+KEEPOUT_TRIAL_DIR = $(TOP_DIR)/keepout_trial
+PLACE_TRIAL_DIR = $(TOP_DIR)/place_trial
+place_grt_trial = $(call orfs,rob_top) run RUN_SCRIPT=$(FLOW_DIR)/scripts/top_place_grt_trial.tcl \
+  RUN_LOG_NAME_STEM=place_trial_$(1) PLACE_TRIAL_NAME=$(1) PLACE_TRIAL_DB=$(2) PLACE_TRIAL_DIR=$(PLACE_TRIAL_DIR) && \
+  cp $(TOP_DIR)/orfs/logs/asap7/rob_top/base/place_trial_$(1).log $(PLACE_TRIAL_DIR)/
+.PHONY: top-keepout-trial
+top-keepout-trial: $(TOP_DIR)/place/3_place.odb $(FLOW_DIR)/scripts/top_keepout_trial.tcl \
+  $(FLOW_DIR)/scripts/top_place_grt_trial.tcl $(FLOW_DIR)/scripts/top_place.tcl
+	mkdir -p $(KEEPOUT_TRIAL_DIR)/place $(PLACE_TRIAL_DIR) && \
+	taskset -c $(TOP_CPUS) $(call orfs,rob_top) LEVEL_DIR=$(KEEPOUT_TRIAL_DIR) WORK_HOME=$(KEEPOUT_TRIAL_DIR)/orfs \
+	  run RUN_SCRIPT=$(FLOW_DIR)/scripts/top_keepout_trial.tcl RUN_LOG_NAME_STEM=keepout_trial \
+	  KEEPOUT_TRIAL_SOURCE=$(TOP_DIR)/pdn/2_3_pdn.odb KEEPOUT_TRIAL_BOXES='$(KEEPOUT_TRIAL_BOXES)' && \
+	{ taskset -c $(TOP_CPUS) $(call orfs,rob_top) LEVEL_DIR=$(KEEPOUT_TRIAL_DIR) WORK_HOME=$(KEEPOUT_TRIAL_DIR)/orfs \
+	  run RUN_SCRIPT=$(FLOW_DIR)/scripts/top_place.tcl RUN_LOG_NAME_STEM=top_place || \
+	  echo "keep-out trial: the placement's final check failed; the trial reads its unchecked database"; } && \
+	test -f $(KEEPOUT_TRIAL_DIR)/place/3_place_unchecked.odb && \
+	taskset -c $(TOP_CPUS) $(call place_grt_trial,base,$(TOP_DIR)/place/3_place.odb) && \
+	taskset -c $(TOP_CPUS) $(call place_grt_trial,keepout,$(KEEPOUT_TRIAL_DIR)/place/3_place_unchecked.odb)
