@@ -1,11 +1,13 @@
 Hub junction: where the global route overflows, and flat timing on global routes
 ==================================================================================
 
-Two trials (commit dbdbcee) on global-route stage databases, in build
-folders of their own, one thread each. The first reads run 8's stage database
-(``build/run8/rob_top/route/5_1_grt.odb``, record ``top_grt_8``) and routes it
-globally again three ways (``make top-hub-trial``,
-``flow/scripts/top_hub_trial.tcl``). The second times both levels flat on the
+Trials on run 8's databases and on the clean build's, in build folders of
+their own. The first reads run 8's global-route stage database
+(``build/run8/rob_top/route/5_1_grt.odb``, record ``top_grt_8``) and routes
+it globally again three ways (``make top-hub-trial``, commit dbdbcee, one
+thread). The second places run 8's top again with the hub column kept free
+of cells and routes both placements globally (``make top-keepout-trial``,
+commit 2e3439b, three threads). The third times both levels flat on the
 global routes of the clean build's top (record ``clean_build_1``, commit
 14cacc3) with the clean build's routed bank.
 
@@ -73,9 +75,37 @@ iterations, on the 2,044 ``wire`` and ``load_slew`` buffers of the stage:
      - 321 in 230 gcells (614 buffers moved)
      - 132
 
-Neither step lowers the overflow: the legalizer pushes the cells around the
+A third trial keeps the column free of cells from the start
+(``make top-keepout-trial BUILD_DIR=.../build/run8 TOP_CPUS=0-2 THREADS=3``,
+commit 2e3439b): a placement blockage over x = 98 to 116 um, y = 127.2
+to 172 um in run 8's pdn database, ``top_place.tcl`` again, and then on both
+placements the stage's bank pin buffers and a global route with the
+stage's layers and adjustments, the 19 nets of more than 500 pins (the
+clocks, which have no tree yet, and the supplies) left out. The placement's
+final check fails on 84 tap cells inside the blockage, so the trial reads
+its unchecked database:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Placement
+     - Overflow (sum over gcells)
+     - Where
+   * - run 8 as built
+     - 119 in 108 gcells
+     - x = 105 to 110 um 27, x = 125 to 130 um 26, x = 120 to 125 um 15
+   * - column kept free of cells
+     - 530 in 437 gcells
+     - x = 125 to 145 um 372 (the vertical channel)
+
+The cells pushed out of the column crowd the junction east of it, and the
+overflow more than quadruples.
+
+None of the three steps lowers the overflow: the legalizer pushes the cells around the
 moved buffers into the same channel, and the column at x = 105 to 110 um
-stays, since the banks' pin rows end there. Neither is taken into the flow.
+stays, since the banks' pin rows end there, or moves into the vertical
+channel. None is taken into the flow: the overflow follows the nets that
+cross the junction, not the cells that stand in it.
 What the figures leave as causes to work on are the pins' positions on the
 bank's edge (fixed while the bank stays signed off) and the number of cells
 that the stage adds there: a route of the write bits for ``u_bank3`` that

@@ -44,7 +44,7 @@ What the flow now does about them, each judged short of a detailed route unless 
 - Early port registers take the next slower flavour on the same clock cells in the swap stage (record `top_clock_trial_3`).
 - The notch obstruction covers the vertical tracks within two pitches of its west edge (commit 06c545b), against the M2 spacing errors there.
 - The ECO and hold stages restart a stopped detailed route in a fresh session; the hold stage's route then converged to 2 violations, but its buffers cost setup, so the final stays on the swap stage's database (record `top_route_7`).
-- The global route's overflow and run 8's route violations lie in one column of the hub channel, x 104 to 111 um, where the banks' densest pin rows face each other (301 pins on each edge in x 100 to 115 um), the stage's `repair_design` puts 110 BUFx16f wire buffers on the write bits for `u_bank3`, and the clock root stands. Padding or moving those buffers raised the overflow from 188 to 264 and 321 (record `top_hub_trial_1`); nothing of it is in the flow. Flat timing on the clean build's global routes gave -94 ps of setup at SS, at the top's own clock-gating check, with no `wr_data` path among the worst: the bank pin buffers took the broadcast write path out of the worst paths, so the write path's microarchitecture stays.
+- The global route's overflow and run 8's route violations lie in one column of the hub channel, x 104 to 111 um, where the banks' densest pin rows face each other (301 pins on each edge in x 100 to 115 um), the stage's `repair_design` puts 110 BUFx16f wire buffers on the write bits for `u_bank3`, and the clock root stands. Padding or moving those buffers raised the overflow from 188 to 264 and 321, and keeping the column free of cells at placement raised it from 119 to 530 (record `top_hub_trial_1`): the overflow follows the nets that cross the junction, and nothing of it is in the flow. Flat timing on the clean build's global routes gave -94 ps of setup at SS, at the top's own clock-gating check, with no `wr_data` path among the worst: the bank pin buffers took the broadcast write path out of the worst paths, so the write path's microarchitecture stays.
 - The top's VDD drop lies below the mesh, around the register files (record `top_ir_trial_3`); it is not yet fixed.
 - The port-budgets check took the falling clock edge as its reference and is fixed (record `top_port_budgets_1`).
 - The threshold-swap loop is one file (`flow/scripts/vt_swap.tcl`) for the bank's ECO, the top's ECO and the top's swap stage; the bank taken through its ECO again with it gave the same database and SIGNOFF PASS (run `bank_route_5`). Every ECO stage is judged on its own extraction before the final stage (`make bank-eco-timing`, `make top-hold-timing`).
