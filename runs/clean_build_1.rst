@@ -1,5 +1,5 @@
-Clean build 1: make bank-signoff and make signoff from a fresh checkout, to the top's global route
-===================================================================================================
+Clean build 1: make bank-signoff and make signoff from a fresh checkout, to the top's ECO
+=========================================================================================
 
 A fresh clone of the repository with an empty build folder (``build`` a link
 to an empty folder outside the clone), on cores 8 to 14 (``BANK_CPUS`` and
@@ -89,6 +89,43 @@ make stopped after 2 h 20 min 50 s (the bank's sign-off again and the top
 to the start of its route); ``time`` gives a peak of 6.0 GB, which covers
 only the processes that ended before the stop, not the stopped route.
 
-Not run: the top's detailed route, ECO, swap and final stages, its sign-off
-and the project's checks. The whole ``make signoff`` is not yet at one
-commit.
+Detailed route
+--------------
+
+The route went on in the same folder at commit ad4fe83 (only records and
+documents changed since 14cacc3), from 18:46: ``make top-signoff`` and then
+``make -k checks`` (``/usr/bin/time -v``, cores 3 to 14, 12 threads). The
+bank's sign-off was not run again. The detailed route ran all 40 passes in
+3 h 11 min, peak 27.7 GB; violations after each pass::
+
+    54,663  18,359  16,805  3,388  1,908  1,413  1,081  967  780  578
+       510     364     242    252    231    164    137  138   80   45
+        37      36      34     30     30     30     29   29   15   15
+        14      14      10     10     10      7      7    7    7    5
+
+The 5 left (2 shorts, 3 metal spacing, on M2 to M6) lie at x = 106.5 to
+108.7 um, y = 131 to 169 um: the hub column of record ``top_hub_trial_1``,
+as were the 409 after pass 10. Design area 78,036 um2, 64%.
+
+ECO
+---
+
+On the route's extraction: SS setup -121.9 ps (TNS -4,250.4 ps), FF hold
+-18.2 ps (TNS -180.3 ps); 606.0 ps the worst slew (``bankpin_in_132325494/A``).
+After the threshold swaps and larger drivers: SS -39.0 ps (TNS -1,886.7 ps),
+FF hold -18.2 ps, worst slew 485.0 ps.
+
+The ECO's setup repair then swapped pins on 92 cells; its hold repair
+found 192 endpoints short at FF and inserted 7 hold buffers and 3 delay
+cells, after which no endpoint was short. 25,663 nets were released for the
+detailed route, which started at about 22:15. Violations after its first 11
+passes (12 threads)::
+
+    61,117  11,321  7,875  3,376  2,208  1,730  1,388  1,215  977  942  648
+
+Run ``top_route_6``'s ECO route, with 36,225 nets released, stood at 559
+after pass 3 and 3 after pass 11; this one is slower, in the same hub
+column.
+
+Not run when this record was written (23:40): the end of the ECO's route, the swap and final stages, the top's sign-off and the project's checks; they go on in the same folder. The whole ``make
+signoff`` is not at one commit.

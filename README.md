@@ -4,7 +4,7 @@ Chilkoot-ROB is the RDMA read reorder buffer of one 400G SmartNIC port, in ASAP7
 
 ![rob_top routed](runs/images/rob_top_route_6.png)
 
-The picture is the routed top of run `top_route_6`: the L with the transport engine's notch in the northeast, three banks in the west arm and one in the south arm, and the top's logic in the hub channels and below the notch. The bank partition is signed off (run `bank_route_4`). The top is routed to GDS and is **not signed off**: its full sign-off reads SIGNOFF OPEN, and each check that fails stands in `signoff/pending` with its figure. From a fresh checkout, `make bank-signoff` rebuilt the bank to SIGNOFF PASS with the same figures in 1 h 35 min (record `clean_build_1`); `make signoff` has taken the top through its global-route stage and has not yet run to the end.
+The picture is the routed top of run `top_route_6`: the L with the transport engine's notch in the northeast, three banks in the west arm and one in the south arm, and the top's logic in the hub channels and below the notch. The bank partition is signed off (run `bank_route_4`). The top is routed to GDS and is **not signed off**: its full sign-off reads SIGNOFF OPEN, and each check that fails stands in `signoff/pending` with its figure. From a fresh checkout, `make bank-signoff` rebuilt the bank to SIGNOFF PASS with the same figures in 1 h 35 min (record `clean_build_1`); `make signoff` has taken the top through its detailed route (5 violations after 40 passes, all in one column of the hub) and into its ECO, and has not yet run to the end.
 
 ## Targets and results
 
@@ -34,7 +34,7 @@ Signed off: `rob_bank` (`signoff run signoff/rob_bank.toml --record`: SIGNOFF PA
 
 Not signed off: `rob_top` and the flat run. The top's full sign-off of run `top_route_6` reads SIGNOFF OPEN (23 checks pass; slack, clocks, electrical, routing and ir fail), and the project's checks fail on flat timing, port budgets, skew and the IR sum. Each item is a row in `signoff/pending`.
 
-What the flow now does about them, each judged short of a detailed route unless stated. Run 8 (record `top_grt_8`) carries them from synthesis of commit 06c545b through its global-route stage (SS setup -104.5 ps and FF hold -33.5 ps after the stage's full global route, 203 gcell edges over); its detailed route was running at commit 14cacc3, and no top with these changes is routed yet.
+What the flow now does about them, each judged short of a detailed route unless stated. Run 8 (record `top_grt_8`) carries them from synthesis of commit 06c545b through its global-route stage (SS setup -104.5 ps and FF hold -33.5 ps after the stage's full global route, 203 gcell edges over); its detailed route was stopped at the end of a session. The clean build (record `clean_build_1`) carries the same changes through its detailed route: 5 violations after 40 passes, all at x 106 to 109 um in the hub; on the route's extraction its ECO's swaps took SS setup from -121.9 to -39.0 ps. No top with these changes has a final database or a sign-off yet.
 
 - Bank pins: a buffer beside every bank input whose net reaches another bank or a far driver, and every bank output whose net spans more than 30 um, ahead of the first global route (`flow/scripts/top_bank_buffers.tcl`, record `top_grt_7`).
 - Clock leaves of at most 12 flip-flops within 20 um (record `top_cts_4`); the clock plan is in the specification, section Clock plan.

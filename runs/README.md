@@ -48,5 +48,5 @@ that rests on them is an estimate.
 | [top_grt_8](top_grt_8.rst) | rob_top | 065adfc, ce182d8 | run 8 from synthesis through the global-route stage; its hold repair looped at one scan input and was ended from outside at iteration 950 | -104.5 ps (after the full global route) | -1,770.9 ps | -33.5 ps FF | 207 (first route), 203 (final) | not run | 86,355 cells before fill, 78,006 um2; 2,337 clock delay cells |
 | [top_clock_trial_3](top_clock_trial_3.rst) | rob_top | f976ba6 | trial on run 7d: late port registers traced to one 147 um leaf net of u_egress's output clock; SL clock cells above them in the swap stage | +2.6 ps after the swap stage (extracted) | 0 | -3.0 ps FF | - | not run | latest port register +58.9 to +40.9 ps, 10 clock cells |
 | [top_swap_trial_1](top_swap_trial_1.rst) | rob_top | 64d2368 | trial: swap stage with port-register clock swaps and slower launching flip-flops, on run 7d's ECO database | +2.6 ps (extracted) | 0 | +1.0 ps FF | - | not run | 10 clock cells, 230 faster cells, 74 slower flip-flops; latest port register +40.9 ps |
-| [clean_build_1](clean_build_1.rst) | both | ce182d8 (bank), 14cacc3 (top) | fresh checkout: bank to SIGNOFF PASS (1 h 35 min, 23.9 GB); top through its global-route stage, stopped at the detailed route for memory | bank +13.0 ps (sign-off); top -101.3 ps (global routes) | top -442.5 ps | bank +8.0 ps; top -26.2 ps FF | top 249 (first route) | bank 0 | top clock balance 29.2 ps 1%-99% |
+| [clean_build_1](clean_build_1.rst) | both | ce182d8 (bank), 14cacc3 (top) | fresh checkout: bank to SIGNOFF PASS (1 h 35 min, 23.9 GB); top through its global-route stage and, at ad4fe83, its detailed route (40 passes, 5 violations in the hub column) into the ECO's route | bank +13.0 ps (sign-off); top -101.3 ps (global routes) | top -442.5 ps | bank +8.0 ps; top -26.2 ps FF | top 249 (first route) | bank 0; top 5 router violations after the detailed route | top clock balance 29.2 ps 1%-99% |
 | [top_hub_trial_1](top_hub_trial_1.rst) | rob_top | dbdbcee, 2e3439b; 14cacc3 (flat) | trial: run 8's grt-stage database routed globally again with the hub's repair buffers as they stand, padded or moved; flat timing on the clean build's global routes | flat -94 ps (global routes, SS) | flat -383 ps | flat -20 ps FF | 188 as it stands, 264 padded, 321 moved; at placement 119, 530 with the column kept free | not run | 110 BUFx16f wire buffers and 301 pins per bank edge in x 100-115 um |
