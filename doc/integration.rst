@@ -380,6 +380,8 @@ Clock
 tree from the pin and feeds the clock pin of each bank from a branch of its
 own, and each bank builds its own tree behind its pin. The bank clock pins
 are aimed so that the banks' flip-flops and the top's are clocked together.
+``clk`` may be stopped, high or low, between any two edges in mode ``func``,
+and the block keeps its state.
 
 .. list-table:: Clock arrival from the ``clk`` pin (run ``top_route_6``)
    :header-rows: 1

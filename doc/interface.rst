@@ -237,8 +237,8 @@ again.
 
 Here n = ceil(len / 64) is the number of 64-byte cells, occ is the QP's
 occupancy, held is the number of cells not yet freed of the QP's reads that
-delivery has already picked, c is the QP's alpha code, F is the free cell count
-and F_b the free count of bank b. The threshold therefore allows a QP at most
+delivery has already unlinked, c is the QP's alpha code, F is the free cell
+count and F_b the free count of bank b. The threshold therefore allows a QP at most
 alpha times the free cells, with alpha = 2^c / 4. Cell k of a read (k = 0 to
 n - 1) lies in bank (s + k) mod 4, where the start bank s advances by n (mod 4)
 on every grant and is 0 after reset. A grant takes the lowest-numbered free
@@ -318,8 +318,9 @@ Configuration packets are requests of kind 1 (write, ``req_addr`` and
      - RW
      - [0] armed, 0 after reset
 
-The occupancy in QP_ALPHA counts the cells of the QP's granted reads that
-delivery has not yet picked. Cells of a picked read count in held until they
+The occupancy in QP_ALPHA counts the cells of the QP's granted reads until
+delivery unlinks them, after the pick and before the read's last beat is
+transferred on ``dlv_``. Cells of an unlinked read count in held until they
 are read out.
 
 All counters and OVERFLOW are 0 after reset. An OVERFLOW bit means that a bank
@@ -363,10 +364,11 @@ Error injection
 A write to INJECT arms one error. It flips bit b of word w of the encoded
 codeword of the next beat transferred on ``rsp_``, and with [16] set it also
 flips bit (b + 1) mod 72 of the same word. The injection then disarms. It is
-applied to that beat even if the beat is later dropped. A single flipped bit is
-corrected on delivery and counted in CORRECTED. A double flip gives
-``dlv_error`` = 1 and is counted in UNCORRECTABLE. Words and bits are numbered
-as in the codeword layout of :doc:`specification`.
+applied to that beat even if the beat is later dropped. A write while an
+error is armed replaces it. A single flipped bit is corrected on delivery and
+counted in CORRECTED. A double flip gives ``dlv_error`` = 1 and is counted in
+UNCORRECTABLE. Words and bits are numbered as in the codeword layout of
+:doc:`specification`.
 
 Response beats
 --------------
@@ -457,7 +459,7 @@ block has one reset domain.
 While the block is in reset, ``req_ready`` and ``rsp_ready`` are low and
 ``gnt_valid`` and ``dlv_valid`` are low. After the reset ends, ``req_ready``
 stays low for 128 more cycles while the QP table is initialized. ``rsp_ready``
-rises with the end of reset.
+rises one cycle after the end of reset.
 
 A reset forgets every outstanding read, tag, cell and beat. Every alpha code
 returns to 2, every occupancy to 0, F to 1024, every F_b to 256, the start
@@ -496,14 +498,12 @@ testbench must accept either.
      - Ordered in request order. The occupancy read includes every grant
        requested before it.
    * - TAG_ABORT and the last beat of the tag
-     - Free until the ACK of the abort has been transferred on ``gnt_``. If
-       the last beat comes first, the read completes without error and the
-       abort has no effect. If the abort comes first, the last beat is dropped
-       and counted, its cell is poisoned and the tag is held. Every beat
-       transferred after the ACK is dropped.
+     - Never happens. The transport engine sends no TAG_ABORT after the
+       tag's last beat (see `Abort and release`_).
    * - TAG_ABORT and earlier beats of the tag
-     - As above for each beat. A beat accepted before the abort is delivered
-       with its data, and each cell after it is poisoned.
+     - Free until the ACK of the abort is transferred on ``gnt_``. A beat
+       accepted before the abort is delivered with its data, each cell after
+       it is poisoned, and every beat transferred after the ACK is dropped.
    * - TAG_RELEASE and delivery of the held read
      - Free. The tag returns to the pool after the later of the two, that is
        the release write or the transfer of the read's last beat on ``dlv_``.

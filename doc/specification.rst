@@ -42,8 +42,10 @@ crossbar, a SEC-DED check and an egress buffer before it leaves on ``dlv_``.
 The data path moves one beat in and one beat out per cycle. A 64-byte read
 response takes about 150 bytes on a 400 Gb/s link, so the link brings about
 0.33 reads per cycle at 1.0 GHz. The per-read control path is therefore built
-for one read admitted and one read unlinked every two cycles, which leaves the
-data path as the only limit for reads of two cells or more.
+for one read admitted and one read unlinked every two cycles. The reads of one
+QP leave at most one every six cycles, so the data path is full only when the
+QPs with ready reads bring at least six cells in six cycles (one QP with reads
+of six cells or more, or three QPs with reads of two cells).
 
 .. list-table:: Main parameters
    :header-rows: 1
@@ -435,13 +437,13 @@ take an index from one queue in the same cycle.
 Held count
 ~~~~~~~~~~
 
-The occupancy in the QP word falls by n at the unlink, which happens when
-delivery picks the read and long before its cells are freed. ``held`` counts
-the cells of the QP's picked reads that delivery has not yet read out, so that
-a QP cannot hold more than its threshold while a large read drains. Delivery
-keeps two held slots, one for the read being walked and one for the read
-picked ahead of it. Each slot holds a QP and the number of cells of that read
-not yet issued to a bank.
+The occupancy in the QP word falls by n at the unlink, a few cycles after
+delivery picks the read and before its last beat is transferred on ``dlv_``.
+``held`` counts the cells of the QP's unlinked reads that delivery has not
+yet read out, so that a QP cannot hold more than its threshold while a large
+read drains. Delivery keeps two held slots, one for the read being walked and one
+for the read picked ahead of it. Each slot holds a QP and the number of cells
+of that read not yet issued to a bank.
 
 ::
 
@@ -769,13 +771,15 @@ that ``unlink_done`` is matched against. A completion whose read has already
 left its slot is ignored. All cells of that read have been issued by then,
 and the occupancy covers them until the unlink writes the QP word.
 
-A single QP that streams one-cell reads gets one read every six cycles,
-because each read becomes ready only after its predecessor's unlink has
-passed the pipeline. The unlink is sent two cycles after the pick, when the
-tag record has given the QP and n, it makes the successor head in stage 2,
-and ``rob_order`` offers the successor two cycles later, from its head flag
-and its registered offer (``rate_one_qp_64b_read_cycles`` in ``test=rate``).
-Reads of two cells or more, or several QPs, keep the data path full.
+The reads of one QP leave at most one every six cycles, because each read
+becomes ready only after its predecessor's unlink has passed the pipeline.
+The unlink is sent two cycles after the pick, when the tag record has given
+the QP and n, it makes the successor head in stage 2, and ``rob_order``
+offers the successor two cycles later, from its head flag and its registered
+offer (``rate_one_qp_64b_read_cycles`` in ``test=rate``). The data path is
+therefore full only when the QPs with ready reads bring at least six cells in
+six cycles. One QP with reads of six cells or more fills it, and so do three
+QPs with reads of two cells.
 
 Egress
 ~~~~~~
@@ -1819,7 +1823,8 @@ depths (``STAGE_DEPTH`` 3 and 2). The testbench measures this at the ports.
    * - Requests
      - In each cycle the source picks one active QP at random and sends its
        pending read when the QP has no request waiting for its response and
-       fewer than 8 linked reads. A deferred read is sent again 2 to 12
+       fewer than 8 reads that are granted and whose last beat has not yet
+       been transferred on ``dlv_``. A deferred read is sent again 2 to 12
        cycles later with the same length. At most two requests wait for
        their responses.
    * - Beats

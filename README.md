@@ -51,7 +51,7 @@ What the flow now does about them, each judged short of a detailed route unless 
 
 Other open items and known limits:
 
-- One QP streaming one-cell reads gets one read every 6 cycles (`rate_one_qp_64b_read_cycles`): the unlink waits two cycles for the read's QP and cell count from the tag record, passes three pipeline stages, and the successor is offered after two more registers. It is not a requirement; reads of two cells or more, or two QPs, keep the data path full.
+- The reads of one QP leave at most one every 6 cycles (`rate_one_qp_64b_read_cycles`): the unlink waits two cycles for the read's QP and cell count from the tag record, passes three pipeline stages, and the successor is offered after two more registers. It is not a requirement. The data path is full only when the QPs with ready reads bring at least six cells in six cycles. One QP with reads of six cells or more fills it, and so do three QPs with reads of two cells.
 - Surviving mutants of the top are unreachable, shown by two invariants bound into `rob_order` and `rob_admit` that no bench run breaks (`make invariants`, `make invariants-bad`): a freed tag's `delivered_flag` is read only for a held tag, and an unlink in stage 2 is always decided. The dead staged entry drained as live is caught by `test=staging`, and the bank's `output_load` survivor by the bank's port bench.
 - The four-state reset simulation reads a netlist that Yosys flattens from the RTL, since Icarus cannot read some of the RTL directly; it also runs on the final netlists (`make reset-xsim-netlist`).
 
