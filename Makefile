@@ -6,13 +6,24 @@ test: ci
 
 # the function checks of both levels run in the background while the flow steps run
 ci:
-	scripts/ci_steps.sh bank-place bank-check bank-early scan-sim scan-sim-bad reset-xsim reset-xsim-bad top-synth top-early
+	scripts/ci_steps.sh bank-place bank-check bank-early scan-sim scan-sim-bad reset-xsim reset-xsim-bad top-synth top-early reset-tree reset-tree-bad
 
 bank-early: bank-place
 	scripts/early.sh signoff/rob_bank.toml build/rob_bank/place/3_place.odb
 
 top-early: top-synth
 	scripts/early.sh signoff/rob_top.toml build/rob_top/synth/1_synth.v
+
+# the synthesized top's reset registers and handshake gates, and the same on a
+# netlist whose reset registers are merged into one
+.PHONY: reset-tree reset-tree-bad
+RESET_TREE_LIBERTY = $(wildcard $(FLOW_HOME)/platforms/asap7/lib/NLDM/*_SS_*)
+
+reset-tree: top-synth
+	python3 scripts/reset_tree.py build/rob_top/synth/1_synth.v --liberty $(RESET_TREE_LIBERTY)
+
+reset-tree-bad:
+	python3 scripts/reset_tree.py tests/cases/reset_tree_merged.v --liberty $(RESET_TREE_LIBERTY) --expect-fail
 
 lint:
 	scripts/lint.sh designs/rob_bank.json
@@ -51,10 +62,11 @@ reset-xsim-netlist:
 reset-xsim-netlist-bad:
 	BUILD_DIR=$(BUILD_DIR) FLOW_HOME=$(FLOW_HOME) scripts/reset_xsim.sh --netlist --replace tests/cases/rob_bank_overflow_no_reset.sv --expect-fail
 
-.PHONY: invariants invariants-bad
+.PHONY: invariants invariants-bad invariants-yield-bad
 
 # every top bench run with invariants bound into units that no port shows,
-# and the same with a tracker that closes an abort of a tag that is not open
+# and the same with a tracker that closes an abort of a tag that is not open,
+# and with one that keeps the tag record port while delivery reads again
 INVARIANT_CPUS ?= 12-14
 
 invariants:
@@ -62,6 +74,9 @@ invariants:
 
 invariants-bad:
 	taskset -c $(INVARIANT_CPUS) scripts/bench_invariants.sh --replace tests/cases/rob_tracker_abort_closed_tag.sv --expect-fail
+
+invariants-yield-bad:
+	taskset -c $(INVARIANT_CPUS) scripts/bench_invariants.sh --replace tests/cases/rob_tracker_no_yield.sv --expect-fail
 
 .PHONY: scan-sim scan-sim-bad
 

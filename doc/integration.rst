@@ -357,7 +357,10 @@ period.
 Every port is registered at its first or last flip-flop, except the two
 ready inputs ``gnt_ready`` and ``dlv_ready``, which decide in the same cycle
 whether the output register of their channel loads. Neither reaches a clock
-gate enable.
+gate enable. The handshake outputs ``req_ready``, ``gnt_valid``,
+``rsp_ready`` and ``dlv_valid`` each pass one AND gate between their
+register and the pin, whose other input is the reset register
+``core_rst_n``.
 
 Bank budgets
 ~~~~~~~~~~~~
@@ -468,10 +471,7 @@ must be free of glitches.
 ``gnt_valid`` and ``dlv_valid`` stay low after reset until there is a
 response or a beat to send. No port takes a transfer after edge 3 until the
 end of reset. The chip treats every request, read and beat outstanding at
-edge 0 as lost, including the transfers that complete at edges 1 to 3. The
-gating of ``rsp_ready`` and ``dlv_valid`` came with commit 06c545b; the
-routed databases of runs up to ``top_route_6`` carry them as plain
-registers, which fall one edge later.
+edge 0 as lost, including the transfers that complete at edges 1 to 3.
 
 After reset ``CTRL.armed`` (configuration address 0x330, bit 0) is 0, and
 every read gets DEFER_DISARMED while configuration requests are served. The

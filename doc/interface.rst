@@ -17,7 +17,10 @@ Channels
 Every channel uses valid and ready. A transfer happens at a rising edge of
 ``clk`` when valid and ready are both high. A source holds valid and its fields
 stable until the transfer. Every port is registered at its first or last
-flip-flop.
+flip-flop. The four handshake outputs ``req_ready``, ``gnt_valid``,
+``rsp_ready`` and ``dlv_valid`` pass one AND gate after their register, with
+the block's reset register as the other input, so that they are low from
+the first cycle of reset.
 
 Top ports
 ---------
@@ -389,7 +392,10 @@ marks the tag done and closes it. A dropped beat changes nothing else.
 
 ``rsp_ready`` is low during reset. It is also low for a cycle or more while the
 tracker holds a beat, because a bank's write staging would overflow or the next
-bank's free-index queue is empty, or while an abort fill is written.
+bank's free-index queue is empty, or while an abort fill is written. A beat of
+offset 0 for a read that has not started can also wait one cycle while
+delivery reads the tag record of a read it has picked, at most once for each
+read that delivery picks.
 
 Delivery
 --------

@@ -609,8 +609,8 @@ The tracker takes one beat or abort per cycle through three stages.
      - Action
    * - Lookup
      - The beat waits in the ingress beat register. The arrival record of its
-       tag is read, and the tag record too when the tag is open and not
-       started.
+       tag is read. The tag record is read too, in the cycle the beat is
+       taken, when the beat has offset 0 and its tag is open and not started.
    * - Fetch
      - The record data arrives and is kept while the beat waits.
    * - Check
@@ -733,10 +733,12 @@ one read before it starts the next, which keeps issue order within a QP,
 while the second slot prepares the next read.
 
 #. A pick is taken when the next slot in pick order is free. The tag record
-   is read in the pick cycle. When the tracker uses the shared read port in
-   that cycle, the slot reads again from its own tag in the following cycles,
-   and no new pick is taken until that read has gone through, so records
-   arrive in pick order.
+   is read in the pick cycle. When the tracker claims the shared read port in
+   that cycle, the slot reads again from its own tag in the next cycle, and
+   no new pick is taken until that read has gone through, so records arrive
+   in pick order. The tracker leaves the port to that second read and holds
+   an abort or a beat that needs the tag record for the cycle, so a pick has
+   its record at most one cycle late whatever arrives on ``rsp_``.
 #. The record gives the QP, ``len`` and the head cell. The slot then holds
    n and the byte count of the last beat (``len`` mod 64, or 64).
 #. The unlink (tag, QP, n) goes to the QP pipeline as soon as the record is
@@ -1156,10 +1158,12 @@ Reset
 
 ``rst_n`` is asynchronous to ``clk``. ``rob_reset_sync`` samples it in two
 flip-flops, holds its output low for eight more cycles after the sampled
-release, and registers the result. Two registers in ``rob_top`` then drive
+release, and registers the result. Five registers in ``rob_top`` then drive
 ``core_rst_n`` to the top units and ``bank_rst_n[b]`` to each bank, in the
-same cycle. ASAP7 scan flip-flops have no asynchronous reset, so all resets
-in the design are synchronous.
+same cycle. They carry a keep attribute, so that synthesis does not merge
+them into one. ASAP7 scan flip-flops have no asynchronous reset, so all
+resets in the design are synchronous. Inside the units the reset only clears
+registers. It reaches no clock gate enable and no decision.
 
 .. list-table:: Reset timing, in rising edges of ``clk``
    :header-rows: 1
@@ -1186,7 +1190,37 @@ reset domain.
 
 While ``core_rst_n`` is low, ``req_ready``, ``rsp_ready``, ``gnt_valid`` and
 ``dlv_valid`` are low, so no port takes a transfer while the logic behind it
-is in reset. The reset forgets every outstanding read, tag, cell and beat.
+is in reset. Each of the four is the AND of its channel's register and
+``core_rst_n``, because a synchronous reset clears the register only at the
+end of the first cycle of reset.
+
+.. list-table:: Handshake outputs
+   :header-rows: 1
+   :widths: 20 25 55
+
+   * - Output
+     - Unit
+     - Formed as
+   * - ``req_ready``
+     - ``rob_config``
+     - ``accepting`` AND ``core_rst_n``
+   * - ``gnt_valid``
+     - ``rob_admit``
+     - ``slot_valid[0]`` AND ``core_rst_n``
+   * - ``rsp_ready``
+     - ``rob_ingress``
+     - ``ready_reg`` AND ``core_rst_n``
+   * - ``dlv_valid``
+     - ``rob_egress``
+     - ``out_valid`` AND ``core_rst_n``
+
+The units decide from the registers, never from the gated outputs. In the
+first cycle of reset a register may still be high, and a transfer decided
+inside is cleared by the same edge. ``rob_ingress`` keeps ``port_open``, the
+copy of ``ready_reg`` that enables its port register clock, apart from
+``ready_reg`` in synthesis with a keep attribute.
+
+The reset forgets every outstanding read, tag, cell and beat.
 
 .. list-table:: State after reset
    :header-rows: 1

@@ -75,7 +75,7 @@ module rob_config
   logic accepting;
 
   assign incoming = '{kind: req_kind, qp: req_qp, len: req_len, addr: req_addr, data: req_data};
-  assign push = req_valid && req_ready;
+  assign push = req_valid && accepting;
   assign pop = op_valid && op_ready;
   assign shifted_valid = pop ? entry_valid >> 1 : entry_valid;
   assign write_entry = push ? ~shifted_valid & {shifted_valid[0], 1'b1} : 2'b00;

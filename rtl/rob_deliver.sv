@@ -19,7 +19,8 @@ module rob_deliver
   output logic [1:0][7:0] held_qp,
   output logic [1:0][6:0] held_cells,
 
-  input  logic tag_rec_ren,
+  input  logic tag_rec_claim,
+  output logic tag_rec_yield,
   output logic deliver_rec_ren,
   output logic [6:0] deliver_rec_raddr,
   input  logic [63:0] tag_rec_rdata,
@@ -98,11 +99,12 @@ module rob_deliver
   logic issue_slot;
 
   // pick and record read
-  // A fresh pick reads its record in the pick cycle. When the tracker takes
-  // the shared port in that cycle the slot retries from its own tag, and no
-  // new pick is taken until that retry has gone through, so records come
-  // back in pick order.
+  // A fresh pick reads its record in the pick cycle. When the tracker claims
+  // the shared port in that cycle the slot retries from its own tag in the
+  // next cycle, in which the tracker yields. No new pick is taken until the
+  // retry has gone through, so records come back in pick order.
   assign fetch_any = |slot_fetch;
+  assign tag_rec_yield = fetch_any;
   assign fetch_slot = slot_fetch[1];
   assign pick_ready = !slot_valid[pick_slot] && !fetch_any;
   assign pick_fire = pick_valid && pick_ready;
@@ -116,7 +118,7 @@ module rob_deliver
     end
   end
 
-  assign record_read = deliver_rec_ren && !tag_rec_ren;
+  assign record_read = deliver_rec_ren && !tag_rec_claim;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -305,11 +307,11 @@ module rob_deliver
 
       for (int i = 0; i < 2; i++) begin
         if (fetch_any && fetch_slot == 1'(i)) begin
-          slot_fetch[i] <= tag_rec_ren;
+          slot_fetch[i] <= tag_rec_claim;
         end
         if (pick_fire && pick_slot == 1'(i)) begin
           slot_valid[i] <= 1'b1;
-          slot_fetch[i] <= tag_rec_ren;
+          slot_fetch[i] <= tag_rec_claim;
         end
         if (capture_valid && capture_slot == 1'(i)) begin
           slot_ready[i] <= 1'b1;

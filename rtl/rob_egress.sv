@@ -161,7 +161,7 @@ module rob_egress
   // The output register is the buffer's head and the FIFO holds the other
   // entries. A beat takes the output register directly when the FIFO is
   // empty, so an idle channel adds no cycle.
-  assign out_open = !dlv_valid || dlv_ready;
+  assign out_open = !out_valid || dlv_ready;
   assign out_fill = !fifo_empty || check_valid;
   assign fifo_empty = fifo_count == 4'd0;
   assign fifo_pop = out_open && !fifo_empty;
@@ -203,7 +203,7 @@ module rob_egress
     // A checked beat is written at the write pointer whenever it may have to
     // wait, also when it then bypasses the FIFO, so that dlv_ready stays off
     // the clock gate enables.
-    assign fifo_load[e] = check_valid && (dlv_valid || !fifo_empty) && write_pointer == 4'(e);
+    assign fifo_load[e] = check_valid && (out_valid || !fifo_empty) && write_pointer == 4'(e);
 
     rob_clock_gate u_gate (
       .clk(clk),
@@ -236,8 +236,6 @@ module rob_egress
     end
   end
 
-  // The reset gates the port, because the register falls only at the end of
-  // the first cycle of reset.
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       out_valid <= 1'b0;
@@ -246,6 +244,8 @@ module rob_egress
     end
   end
 
+  // The reset gates the port, because the register falls only at the end of
+  // the first cycle of reset.
   assign dlv_valid = out_valid && rst_n;
 
   assign dlv_tag = out_beat.info.tag;
@@ -261,7 +261,7 @@ module rob_egress
     if (!rst_n) begin
       sent_valid <= 1'b0;
     end else begin
-      sent_valid <= dlv_valid;
+      sent_valid <= out_valid;
     end
   end
 

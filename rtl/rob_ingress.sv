@@ -64,8 +64,9 @@ module rob_ingress
   logic [CODE_BITS-1:0] port_code;
 
   logic ready_reg;
+  logic ready_next;
 
-  assign rsp_take = rsp_valid & rsp_ready;
+  assign rsp_take = rsp_valid & ready_reg;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -106,21 +107,36 @@ module rob_ingress
   assign port_valid_next = port_hold | rsp_take;
 
   // rsp_ready is registered, so it assumes a beat arrives whenever it is high.
-  // port_open is a copy that enables the port register clock near the bus.
-  // The reset gates the port, because the register falls only at the end of
-  // the first cycle of reset.
+  // port_open is a copy that enables the port register clock near the bus,
+  // kept apart from ready_reg in synthesis. The reset gates the port, because
+  // the register falls only at the end of the first cycle of reset.
   assign rsp_ready = ready_reg & rst_n;
+  assign ready_next = ~(beat_valid_next & skid_valid_next & (port_hold | ready_reg));
 
+  (* keep *)
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       ready_reg <= 1'b0;
+    end else begin
+      ready_reg <= ready_next;
+    end
+  end
+
+  (* keep *)
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
       port_open <= 1'b0;
+    end else begin
+      port_open <= ready_next;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
       port_valid <= 1'b0;
       skid_valid <= 1'b0;
       beat_valid <= 1'b0;
     end else begin
-      ready_reg <= ~(beat_valid_next & skid_valid_next & (port_hold | rsp_ready));
-      port_open <= ~(beat_valid_next & skid_valid_next & (port_hold | rsp_ready));
       port_valid <= port_valid_next;
       skid_valid <= skid_valid_next;
       beat_valid <= beat_valid_next;

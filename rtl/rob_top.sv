@@ -51,9 +51,18 @@ module rob_top
     .sync_rst_n(sync_rst_n)
   );
 
+  // one register for the top units and one for each bank, kept apart in
+  // synthesis so that each reset net is a pipeline stage of its own
+  (* keep *)
   always_ff @(posedge clk) begin
     core_rst_n <= sync_rst_n;
-    bank_rst_n <= {4{sync_rst_n}};
+  end
+
+  for (genvar b = 0; b < BANKS; b++) begin : g_bank_reset
+    (* keep *)
+    always_ff @(posedge clk) begin
+      bank_rst_n[b] <= sync_rst_n;
+    end
   end
 
   assign scan_out = 16'd0;
@@ -147,6 +156,8 @@ module rob_top
   logic [63:0] tag_rec_wdata;
   logic [63:0] tag_rec_wmask;
   logic tag_rec_ren;
+  logic tag_rec_claim;
+  logic tag_rec_yield;
   logic [6:0] tag_rec_raddr;
   logic deliver_rec_ren;
   logic [6:0] deliver_rec_raddr;
@@ -327,7 +338,9 @@ module rob_top
     .abort_close_valid(abort_close_valid),
     .abort_close_tag(abort_close_tag),
     .tag_rec_ren(tag_rec_ren),
+    .tag_rec_claim(tag_rec_claim),
     .tag_rec_raddr(tag_rec_raddr),
+    .tag_rec_yield(tag_rec_yield),
     .tag_rec_rdata(tag_rec_rdata),
     .cell_link_wen(cell_link_wen),
     .cell_link_waddr(cell_link_waddr),
@@ -392,7 +405,8 @@ module rob_top
     .held_valid(held_valid),
     .held_qp(held_qp),
     .held_cells(held_cells),
-    .tag_rec_ren(tag_rec_ren),
+    .tag_rec_claim(tag_rec_claim),
+    .tag_rec_yield(tag_rec_yield),
     .deliver_rec_ren(deliver_rec_ren),
     .deliver_rec_raddr(deliver_rec_raddr),
     .tag_rec_rdata(tag_rec_rdata),
@@ -443,11 +457,11 @@ module rob_top
     .uncorrectable_pulse(uncorrectable_pulse)
   );
 
-  // tag record: admission writes, the tracker reads ahead of delivery
+  // tag record: admission writes, the tracker's claim steers the read port
   rob_rf_128x64 u_tag_rec_ram (
     .clk(clk),
-    .ren(tag_rec_ren | deliver_rec_ren),
-    .raddr(tag_rec_ren ? tag_rec_raddr : deliver_rec_raddr),
+    .ren(tag_rec_ren | (deliver_rec_ren & ~tag_rec_claim)),
+    .raddr(tag_rec_claim ? tag_rec_raddr : deliver_rec_raddr),
     .rdata(tag_rec_rdata),
     .wen(tag_rec_wen),
     .waddr(tag_rec_waddr),

@@ -26,7 +26,9 @@ module rob_tracker
   output logic [7:0] abort_close_tag,
 
   output logic tag_rec_ren,
+  output logic tag_rec_claim,
   output logic [6:0] tag_rec_raddr,
+  input  logic tag_rec_yield,
   input  logic [63:0] tag_rec_rdata,
 
   output logic cell_link_wen,
@@ -63,7 +65,7 @@ module rob_tracker
   logic abort_pending;
   logic abort_inject;
   logic beat_take;
-  logic first_lookup;
+  logic record_beat;
   logic [7:0] lookup_tag;
   logic arrival_ren;
   logic [63:0] arrival_rdata;
@@ -162,18 +164,25 @@ module rob_tracker
   logic [2:0] link_lane;
   logic [7:0] link_index;
 
+  // Only an abort and the first beat of a read need the tag record. The port
+  // is shared with delivery, which wins in the cycle after it lost, so an
+  // op that needs the record waits one cycle then.
+  assign record_beat = beat_valid & (beat_offset == 12'd0) & tag_open[beat_tag] & ~tag_started[beat_tag];
+
   // abort and beat admission
   assign abort_pending = abort_valid & ~abort_busy;
-  assign abort_inject = abort_pending & ~fetch_valid;
-  assign beat_ready = ~abort_pending & (~fetch_valid | check_free);
+  assign abort_inject = abort_pending & ~fetch_valid & ~tag_rec_yield;
+  assign beat_ready = ~abort_pending & (~fetch_valid | check_free) & ~(record_beat & tag_rec_yield);
   assign beat_take = beat_valid & beat_ready;
   assign fetch_load = beat_take | abort_inject;
   assign fetch_move = fetch_valid & check_free;
 
-  // record reads, issued while the beat waits so that no late ready is needed
-  assign first_lookup = beat_valid & tag_open[beat_tag] & ~tag_started[beat_tag];
+  // record reads
+  // The claim depends on registers only and steers the shared port. The read
+  // itself is issued only in the cycle the op is taken.
   assign lookup_tag = abort_pending ? abort_tag : beat_tag;
-  assign tag_rec_ren = abort_inject | (first_lookup & ~abort_pending);
+  assign tag_rec_claim = abort_inject | (record_beat & ~abort_pending & ~tag_rec_yield);
+  assign tag_rec_ren = abort_inject | (record_beat & beat_ready);
   assign tag_rec_raddr = lookup_tag[7:1];
   assign arrival_ren = beat_valid | abort_pending;
 

@@ -25,5 +25,17 @@ module rob_admit_invariants (
 
 endmodule
 
+module rob_deliver_invariants (
+  input logic clk,
+  input logic rst_n,
+  input logic fetch_any
+);
+
+  // the tracker yields the tag record port in the cycle after delivery lost it
+  assert property (@(posedge clk) disable iff (!rst_n) fetch_any |=> !fetch_any);
+
+endmodule
+
 bind rob_order rob_order_invariants u_order_invariants (.*);
 bind rob_admit rob_admit_invariants u_admit_invariants (.*);
+bind rob_deliver rob_deliver_invariants u_deliver_invariants (.*);
