@@ -61,7 +61,8 @@
       "+test=reset",
       "+test=tags",
       "+test=queue",
-      "+test=staging"
+      "+test=staging",
+      "+test=delivery"
     ]
   },
   "spec": "doc/specification.rst",

@@ -328,9 +328,11 @@ module rob_tb;
   // flight a waiting last beat leaves in the cycle in which the release takes effect
   int release_delay = 2;
 
-  // delivery times of a watched chain of reads
+  // transfer times of a watched chain of reads
   bit chain_watch = 1'b0;
   longint chain_cycles[$];
+  longint chain_last_cycles[$];
+  longint chain_beat_cycles[$];
 
   // held outputs
   bit gnt_stalled = 1'b0;
@@ -1125,6 +1127,9 @@ module rob_tb;
       end
       if (chain_watch) begin
         chain_cycles.push_back(cycle);
+        if (dlv_last) begin
+          chain_last_cycles.push_back(cycle);
+        end
       end
       beat_delivered();
     end
@@ -1134,6 +1139,9 @@ module rob_tb;
     if (rsp_valid && rsp_ready && !reset_window) begin
       beat_taken(beat_now);
       beats_taken_count++;
+      if (chain_watch) begin
+        chain_beat_cycles.push_back(cycle);
+      end
     end
     if (req_valid && req_ready) begin
       request_t request;
@@ -2597,6 +2605,209 @@ module rob_tb;
     final_checks();
   endtask
 
+  // Each delivery case starts from 48 complete two-cell reads held back by
+  // dlv_ready low with the egress buffer full. dlv_ready rises in the cycle in
+  // which a stream of beats starts on rsp_, cycle 0 of the window. The limits
+  // leave ten cycles for start-up, the first credit return and the 9-cycle
+  // read latency limit, and otherwise ask for one read every two cycles.
+  localparam int DELIVERY_WINDOW = 100;
+  localparam int DELIVERY_START_UP = 10;
+
+  int granted[$];
+  int backlog[$];
+  longint delivery_start = 0;
+
+  task automatic grant_reads(int first_qp, int qp_count, int count, int min_len, int max_len, string what);
+    int status;
+    int tag;
+    granted.delete();
+    for (int i = 0; i < count; i++) begin
+      read_request(first_qp + i % qp_count, random_range(min_len, max_len), status, tag);
+      if (status != GRANT) begin
+        fail($sformatf("%s %0d of %0d: status %0d", what, i + 1, count, status));
+        return;
+      end
+      granted.push_back(tag);
+    end
+  endtask
+
+  // two-cell reads on QPs 20 to 35 with all their beats
+  task automatic delivery_backlog();
+    int target;
+    dlv_ready_pct = 0;
+    grant_reads(20, 16, 48, 65, 128, "backlog read");
+    backlog = granted;
+    target = beats_taken_count + 2 * backlog.size();
+    foreach (backlog[i]) begin
+      complete_read(backlog[i]);
+    end
+    wait_beats(target);
+  endtask
+
+  // nothing left on req_, gnt_ or rsp_, and the backlog waiting on dlv_
+  task automatic delivery_settle();
+    while (request_queue.size() > 0 || response_queue.size() > 0 || beat_queue.size() > 0 || rsp_valid) begin
+      @(posedge clk);
+    end
+    wait_cycles(50);
+    if (!dlv_valid) begin
+      fail("delivery backlog: no beat waits on dlv_ with dlv_ready low");
+    end
+  endtask
+
+  // Called in the same step as the beats are queued. Whichever of this task
+  // and the bench's clocked block runs first at the edge, the first beat and
+  // dlv_ready high reach the ports in the same cycle.
+  task automatic delivery_open();
+    chain_cycles.delete();
+    chain_last_cycles.delete();
+    chain_beat_cycles.delete();
+    chain_watch = 1'b1;
+    dlv_open_at = cycle + 2;
+    delivery_start = dlv_open_at;
+  endtask
+
+  // dlv_ready stays high after the window
+  task automatic delivery_close(string what);
+    while (cycle <= delivery_start + DELIVERY_WINDOW) begin
+      @(posedge clk);
+    end
+    dlv_open_at = -1;
+    dlv_ready_pct = 100;
+    if (chain_beat_cycles.size() == 0 || chain_beat_cycles[0] != delivery_start) begin
+      fail($sformatf("%s: the first beat of the stream is not taken on rsp_ in cycle 0", what));
+    end
+  endtask
+
+  function automatic int window_count(longint times[$]);
+    int count;
+    count = 0;
+    foreach (times[i]) begin
+      if (times[i] >= delivery_start && times[i] < delivery_start + DELIVERY_WINDOW) begin
+        count++;
+      end
+    end
+    return count;
+  endfunction
+
+  // two-cell reads whose two beats arrive back to back
+  task automatic delivery_two_cell();
+    int stream[$];
+    int beats;
+    int floor;
+    delivery_backlog();
+    grant_reads(40, 16, 96, 65, 128, "two-cell read");
+    stream = granted;
+    delivery_settle();
+    foreach (stream[i]) begin
+      complete_read(stream[i]);
+    end
+    delivery_open();
+    delivery_close("two-cell stream");
+    chain_watch = 1'b0;
+    beats = window_count(chain_cycles);
+    floor = DELIVERY_WINDOW - DELIVERY_START_UP;
+    $display("FIGURE delivery_two_cell_beats_pct %0.2f", percent(beats, DELIVERY_WINDOW));
+    $display("FIGURE delivery_two_cell_beats_in_pct %0.2f", percent(window_count(chain_beat_cycles), DELIVERY_WINDOW));
+    if (beats < floor) begin
+      fail($sformatf("two-cell stream: %0d beats on dlv_ in cycles 0 to %0d, below %0d", beats, DELIVERY_WINDOW - 1, floor));
+    end
+    quiesce();
+  endtask
+
+  // beats at a skipped offset, all dropped, for four-cell reads with no beat yet
+  task automatic delivery_dropped();
+    int waiting[$];
+    int sent;
+    int target;
+    int cycles;
+    int bound;
+    delivery_backlog();
+    grant_reads(40, 12, 24, 193, 256, "four-cell read");
+    waiting = granted;
+    if (waiting.size() == 0) begin
+      return;
+    end
+    config_write(ADDR_DROPPED, 0);
+    delivery_settle();
+    sent = 1200;
+    target = beats_taken_count + sent;
+    for (int i = 0; i < sent; i++) begin
+      send_beat(waiting[i % waiting.size()], 64, 1);
+    end
+    delivery_open();
+    delivery_close("skipped offsets");
+    wait_beats(target);
+    quiesce();
+    chain_watch = 1'b0;
+
+    // backlog out at one read every two cycles
+    bound = 2 * backlog.size() + DELIVERY_START_UP;
+    if (chain_cycles.size() != 2 * backlog.size()) begin
+      fail($sformatf("skipped offsets: %0d beats on dlv_, the backlog holds %0d", chain_cycles.size(), 2 * backlog.size()));
+    end else begin
+      cycles = int'(chain_cycles[$] - delivery_start) + 1;
+      $display("FIGURE delivery_dropped_backlog_cycles %0d", cycles);
+      if (cycles > bound) begin
+        fail($sformatf("skipped offsets: the backlog of %0d beats takes %0d cycles on dlv_, above %0d", chain_cycles.size(), cycles, bound));
+      end
+    end
+
+    // DROPPED is 16 bits and saturates
+    if (expected_dropped != sent) begin
+      fail($sformatf("bench: %0d of %0d beats at a skipped offset counted as dropped", expected_dropped, sent));
+    end
+    expect_register(ADDR_DROPPED, saturate(sent), 'hffff, "beats at a skipped offset");
+
+    // the reads still take their own beats
+    foreach (waiting[i]) begin
+      complete_read(waiting[i]);
+    end
+    quiesce();
+    foreach (waiting[i]) begin
+      if (tag_state[waiting[i]] == TAG_LIVE) begin
+        fail($sformatf("skipped offsets: four-cell read of tag %0d not delivered after its beats", waiting[i]));
+      end
+    end
+  endtask
+
+  // one-cell reads whose single beats arrive one per cycle
+  task automatic delivery_one_cell();
+    int singles[$];
+    int reads;
+    int floor;
+    delivery_backlog();
+    grant_reads(40, 16, 96, 1, 64, "one-cell read");
+    singles = granted;
+    delivery_settle();
+    foreach (singles[i]) begin
+      complete_read(singles[i]);
+    end
+    delivery_open();
+    delivery_close("one-cell stream");
+    chain_watch = 1'b0;
+    reads = window_count(chain_last_cycles);
+    floor = (DELIVERY_WINDOW - DELIVERY_START_UP) / 2;
+    $display("FIGURE delivery_one_cell_reads %0d", reads);
+    $display("FIGURE delivery_one_cell_beats_pct %0.2f", percent(window_count(chain_cycles), DELIVERY_WINDOW));
+    $display("FIGURE delivery_one_cell_beats_in_pct %0.2f", percent(window_count(chain_beat_cycles), DELIVERY_WINDOW));
+    if (reads < floor) begin
+      fail($sformatf("one-cell stream: %0d reads on dlv_ in cycles 0 to %0d, below %0d", reads, DELIVERY_WINDOW - 1, floor));
+    end
+    quiesce();
+  endtask
+
+  task automatic test_delivery();
+    arm();
+    for (int qp = 20; qp < 60; qp++) begin
+      config_write(ADDR_ALPHA + qp, 4);
+    end
+    delivery_two_cell();
+    delivery_dropped();
+    delivery_one_cell();
+    final_checks();
+  endtask
+
   // watchdog
   longint watchdog_limit = 400000;
 
@@ -2639,6 +2850,7 @@ module rob_tb;
       "tags": test_tags();
       "queue": test_queue();
       "staging": test_staging();
+      "delivery": test_delivery();
       default: fail($sformatf("unknown test %s", test_name));
     endcase
     $display("run %s: %0d cycles, %0d reads granted, %0d delivered, %0d forgotten in reset", test_name, cycle, grants, deliveries, forgotten);
