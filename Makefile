@@ -66,7 +66,7 @@ reset-xsim-netlist-bad:
 
 # every top bench run with invariants bound into units that no port shows,
 # and the same with a tracker that closes an abort of a tag that is not open,
-# and with one that keeps the tag record port while delivery reads again
+# and with one that reads the tag record in the cycle of a delivery pick
 INVARIANT_CPUS ?= 12-14
 
 invariants:

@@ -733,12 +733,9 @@ one read before it starts the next, which keeps issue order within a QP,
 while the second slot prepares the next read.
 
 #. A pick is taken when the next slot in pick order is free. The tag record
-   is read in the pick cycle. When the tracker claims the shared read port in
-   that cycle, the slot reads again from its own tag in the next cycle, and
-   no new pick is taken until that read has gone through, so records arrive
-   in pick order. The tracker leaves the port to that second read and holds
-   an abort or a beat that needs the tag record for the cycle, so a pick has
-   its record at most one cycle late whatever arrives on ``rsp_``.
+   is read in the pick cycle. The tracker leaves the shared read port to
+   delivery in that cycle and holds an abort or a beat that needs the tag
+   record, so records arrive in pick order whatever arrives on ``rsp_``.
 #. The record gives the QP, ``len`` and the head cell. The slot then holds
    n and the byte count of the last beat (``len`` mod 64, or 64).
 #. The unlink (tag, QP, n) goes to the QP pipeline as soon as the record is
@@ -1929,7 +1926,7 @@ Test plan
 
 The self-checking testbench drives the top's ports and compares every
 response and delivered beat with a scoreboard and, for the directed cases in
-``tests/cases``, with the reference model. It has twelve runs, each selected
+``tests/cases``, with the reference model. It has thirteen runs, each selected
 by ``+test=``. Sign-off runs all of them on the RTL, and on the synthesized
 and final netlists of each level with random and all-ones starts. The bank is
 tested where it stands, and also alone at its ports.
@@ -1980,6 +1977,12 @@ tested where it stands, and also alone at its ports.
    * - ``staging``
      - Reads of cells whose freed index is written again while a dead
        staged entry holds it, staging bursts and write holds in every bank
+   * - ``delivery``
+     - A backlog of complete two-cell reads delivered while beats arrive
+       one per cycle: first beats of two-cell reads (at least 90 beats on
+       ``dlv_`` in 100 cycles), beats of skipped offsets dropped and
+       counted (the backlog out within 106 cycles), first beats of
+       one-cell reads (at least 45 reads in 100 cycles)
 
 .. list-table:: Other simulations
    :header-rows: 1
@@ -1998,8 +2001,8 @@ tested where it stands, and also alone at its ports.
    * - Read latency (``make latency-netlist``)
      - Final netlists of the top and the bank
    * - Invariants (``make invariants``)
-     - Every bench run with invariants bound into ``rob_order`` and
-       ``rob_admit``
+     - Every bench run with invariants bound into ``rob_order``,
+       ``rob_admit`` and ``rob_top``
    * - Staging depth 2 (``make rate-depth2``)
      - Sustained workload at ``STAGE_DEPTH`` 2
 

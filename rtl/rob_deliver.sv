@@ -19,8 +19,6 @@ module rob_deliver
   output logic [1:0][7:0] held_qp,
   output logic [1:0][6:0] held_cells,
 
-  input  logic tag_rec_claim,
-  output logic tag_rec_yield,
   output logic deliver_rec_ren,
   output logic [6:0] deliver_rec_raddr,
   input  logic [63:0] tag_rec_rdata,
@@ -50,7 +48,6 @@ module rob_deliver
   // two read slots, used in pick order
   logic [1:0] slot_valid;
   logic [1:0][7:0] slot_tag;
-  logic [1:0] slot_fetch;
   logic [1:0] slot_ready;
   logic [1:0][7:0] slot_qp;
   logic [1:0][6:0] slot_cells;
@@ -69,9 +66,6 @@ module rob_deliver
   logic walk_slot;
 
   logic pick_fire;
-  logic fetch_any;
-  logic fetch_slot;
-  logic record_read;
   logic capture_valid;
   logic capture_slot;
   logic capture_half;
@@ -99,26 +93,12 @@ module rob_deliver
   logic issue_slot;
 
   // pick and record read
-  // A fresh pick reads its record in the pick cycle. When the tracker claims
-  // the shared port in that cycle the slot retries from its own tag in the
-  // next cycle, in which the tracker yields. No new pick is taken until the
-  // retry has gone through, so records come back in pick order.
-  assign fetch_any = |slot_fetch;
-  assign tag_rec_yield = fetch_any;
-  assign fetch_slot = slot_fetch[1];
-  assign pick_ready = !slot_valid[pick_slot] && !fetch_any;
+  // A pick reads its record in the pick cycle. The tracker leaves the shared
+  // port to it, so records come back in pick order.
+  assign pick_ready = !slot_valid[pick_slot];
   assign pick_fire = pick_valid && pick_ready;
-
-  always_comb begin
-    deliver_rec_ren = fetch_any || pick_fire;
-    if (fetch_any) begin
-      deliver_rec_raddr = slot_tag[fetch_slot][7:1];
-    end else begin
-      deliver_rec_raddr = pick_tag[7:1];
-    end
-  end
-
-  assign record_read = deliver_rec_ren && !tag_rec_claim;
+  assign deliver_rec_ren = pick_fire;
+  assign deliver_rec_raddr = pick_tag[7:1];
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -126,14 +106,9 @@ module rob_deliver
       capture_slot <= 1'b0;
       capture_half <= 1'b0;
     end else begin
-      capture_valid <= record_read;
-      if (fetch_any) begin
-        capture_slot <= fetch_slot;
-        capture_half <= slot_tag[fetch_slot][0];
-      end else begin
-        capture_slot <= pick_slot;
-        capture_half <= pick_tag[0];
-      end
+      capture_valid <= pick_fire;
+      capture_slot <= pick_slot;
+      capture_half <= pick_tag[0];
     end
   end
 
@@ -284,7 +259,6 @@ module rob_deliver
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       slot_valid <= '0;
-      slot_fetch <= '0;
       slot_ready <= '0;
       slot_unlink_sent <= '0;
       slot_walked <= '0;
@@ -306,12 +280,8 @@ module rob_deliver
       end
 
       for (int i = 0; i < 2; i++) begin
-        if (fetch_any && fetch_slot == 1'(i)) begin
-          slot_fetch[i] <= tag_rec_claim;
-        end
         if (pick_fire && pick_slot == 1'(i)) begin
           slot_valid[i] <= 1'b1;
-          slot_fetch[i] <= tag_rec_claim;
         end
         if (capture_valid && capture_slot == 1'(i)) begin
           slot_ready[i] <= 1'b1;

@@ -156,8 +156,6 @@ module rob_top
   logic [63:0] tag_rec_wdata;
   logic [63:0] tag_rec_wmask;
   logic tag_rec_ren;
-  logic tag_rec_claim;
-  logic tag_rec_yield;
   logic [6:0] tag_rec_raddr;
   logic deliver_rec_ren;
   logic [6:0] deliver_rec_raddr;
@@ -338,9 +336,8 @@ module rob_top
     .abort_close_valid(abort_close_valid),
     .abort_close_tag(abort_close_tag),
     .tag_rec_ren(tag_rec_ren),
-    .tag_rec_claim(tag_rec_claim),
     .tag_rec_raddr(tag_rec_raddr),
-    .tag_rec_yield(tag_rec_yield),
+    .tag_rec_yield(deliver_rec_ren),
     .tag_rec_rdata(tag_rec_rdata),
     .cell_link_wen(cell_link_wen),
     .cell_link_waddr(cell_link_waddr),
@@ -405,8 +402,6 @@ module rob_top
     .held_valid(held_valid),
     .held_qp(held_qp),
     .held_cells(held_cells),
-    .tag_rec_claim(tag_rec_claim),
-    .tag_rec_yield(tag_rec_yield),
     .deliver_rec_ren(deliver_rec_ren),
     .deliver_rec_raddr(deliver_rec_raddr),
     .tag_rec_rdata(tag_rec_rdata),
@@ -457,11 +452,11 @@ module rob_top
     .uncorrectable_pulse(uncorrectable_pulse)
   );
 
-  // tag record: admission writes, the tracker's claim steers the read port
+  // tag record: admission writes, delivery's picks read ahead of the tracker
   rob_rf_128x64 u_tag_rec_ram (
     .clk(clk),
-    .ren(tag_rec_ren | (deliver_rec_ren & ~tag_rec_claim)),
-    .raddr(tag_rec_claim ? tag_rec_raddr : deliver_rec_raddr),
+    .ren(tag_rec_ren | deliver_rec_ren),
+    .raddr(deliver_rec_ren ? deliver_rec_raddr : tag_rec_raddr),
     .rdata(tag_rec_rdata),
     .wen(tag_rec_wen),
     .waddr(tag_rec_waddr),

@@ -25,17 +25,18 @@ module rob_admit_invariants (
 
 endmodule
 
-module rob_deliver_invariants (
+module rob_top_invariants (
   input logic clk,
   input logic rst_n,
-  input logic fetch_any
+  input logic tag_rec_ren,
+  input logic deliver_rec_ren
 );
 
-  // the tracker yields the tag record port in the cycle after delivery lost it
-  assert property (@(posedge clk) disable iff (!rst_n) fetch_any |=> !fetch_any);
+  // the tracker leaves the tag record port to delivery in each pick cycle
+  assert property (@(posedge clk) disable iff (!rst_n) !(tag_rec_ren && deliver_rec_ren));
 
 endmodule
 
 bind rob_order rob_order_invariants u_order_invariants (.*);
 bind rob_admit rob_admit_invariants u_admit_invariants (.*);
-bind rob_deliver rob_deliver_invariants u_deliver_invariants (.*);
+bind rob_top rob_top_invariants u_top_invariants (.clk(clk), .rst_n(core_rst_n), .tag_rec_ren(tag_rec_ren), .deliver_rec_ren(deliver_rec_ren));

@@ -26,7 +26,6 @@ module rob_tracker
   output logic [7:0] abort_close_tag,
 
   output logic tag_rec_ren,
-  output logic tag_rec_claim,
   output logic [6:0] tag_rec_raddr,
   input  logic tag_rec_yield,
   input  logic [63:0] tag_rec_rdata,
@@ -165,8 +164,8 @@ module rob_tracker
   logic [7:0] link_index;
 
   // Only an abort and the first beat of a read need the tag record. The port
-  // is shared with delivery, which wins in the cycle after it lost, so an
-  // op that needs the record waits one cycle then.
+  // is shared with delivery, which takes it in each pick cycle, so an op that
+  // needs the record waits in that cycle.
   assign record_beat = beat_valid & (beat_offset == 12'd0) & tag_open[beat_tag] & ~tag_started[beat_tag];
 
   // abort and beat admission
@@ -177,11 +176,8 @@ module rob_tracker
   assign fetch_load = beat_take | abort_inject;
   assign fetch_move = fetch_valid & check_free;
 
-  // record reads
-  // The claim depends on registers only and steers the shared port. The read
-  // itself is issued only in the cycle the op is taken.
+  // record reads, only in the cycle the op is taken
   assign lookup_tag = abort_pending ? abort_tag : beat_tag;
-  assign tag_rec_claim = abort_inject | (record_beat & ~abort_pending);
   assign tag_rec_ren = abort_inject | (record_beat & beat_ready);
   assign tag_rec_raddr = lookup_tag[7:1];
   assign arrival_ren = beat_valid | abort_pending;
