@@ -25,6 +25,14 @@ flat-timing-bad:
 	$(check_env) OUT_DIR=$(CHECKS_DIR)/flat_timing_bad EXTRA_SDC=tests/cases/flat_timing_uncertainty.sdc \
 	  $(pin_check) scripts/flat_timing.sh --expect-fail
 
+# the same on the top's global routes, ahead of its detailed route, with the final bank
+.PHONY: flat-timing-grt
+flat-timing-grt:
+	$(check_env) OUT_DIR=$(CHECKS_DIR)/flat_timing_grt \
+	  TOP_NETLIST=$(BUILD_DIR)/rob_top/route/5_1_grt.v TOP_SPEF=$(BUILD_DIR)/rob_top/route/5_1_grt.spef \
+	  BANK_NETLIST=$(BUILD_DIR)/rob_bank/final/6_final.v BANK_SPEF=$(BUILD_DIR)/rob_bank/final/6_final.spef \
+	  $(pin_check) scripts/flat_timing.sh
+
 # bank port budgets at the four instances, and the same against budgets of 50 ps
 port-budgets:
 	$(check_env) $(pin_check) scripts/port_budgets.sh

@@ -26,7 +26,10 @@ filler_placement $::env(FILL_CELLS)
 global_connect
 check_placement -verbose
 
-estimate_parasitics -global_routing
+# the netlist and the global routes' parasitics, for flat timing before the
+# detailed route (make flat-timing-grt)
+estimate_parasitics -global_routing -spef_file $::env(LEVEL_DIR)/route/5_1_grt.spef
 report_top_timing $::env(LEVEL_DIR)/route/timing_grt.txt
+write_verilog $::env(LEVEL_DIR)/route/5_1_grt.v
 
 write_db $::env(LEVEL_DIR)/route/5_1_grt.odb
