@@ -324,6 +324,12 @@ module rob_tb;
   int hold_low[$];
   bit bank_read_at[int];
 
+  // beats taken on rsp_ while watching, and the beat that waits in each low cycle
+  bit hold_first_beat[$];
+  int hold_done_reads[$];
+  int hold_waiting[$];
+  bit hold_idle_before = 1'b0;
+
   // dlv_ready rises this many cycles after a release is taken on req_, so that with no beat in
   // flight a waiting last beat leaves in the cycle in which the release takes effect
   int release_delay = 2;
@@ -1133,16 +1139,26 @@ module rob_tb;
       end
       beat_delivered();
     end
+    // rsp_ready is a register that falls only when the beat register, the
+    // skid entry and the port register would all be full, so in a low cycle
+    // the tracker kept the beat register in the cycle before. That beat is
+    // the third newest taken on rsp_, or the second newest when rsp_ready was
+    // high with no beat in the cycle before and the port register stayed empty.
     if (hold_watch && rsp_valid && !rsp_ready && !reset_window) begin
       hold_low.push_back(int'(cycle));
+      hold_waiting.push_back(hold_first_beat.size() - (hold_idle_before ? 2 : 3));
     end
     if (rsp_valid && rsp_ready && !reset_window) begin
+      if (hold_watch) begin
+        hold_beat_in(beat_now);
+      end
       beat_taken(beat_now);
       beats_taken_count++;
       if (chain_watch) begin
         chain_beat_cycles.push_back(cycle);
       end
     end
+    hold_idle_before = rsp_ready && !rsp_valid;
     if (req_valid && req_ready) begin
       request_t request;
       request = request_queue.pop_front();
@@ -2162,6 +2178,9 @@ module rob_tb;
       hold_bank = bank;
       hold_low.delete();
       bank_read_at.delete();
+      hold_first_beat.delete();
+      hold_done_reads.delete();
+      hold_waiting.delete();
       hold_watch = 1'b1;
     end else begin
       dlv_ready_pct = 0;
@@ -2198,24 +2217,68 @@ module rob_tb;
     quiesce();
   endtask
 
-  // A beat waits only for a read of its bank with staging full, or for an
-  // empty queue of the next bank, which the burst never meets. The held beat
-  // shows as rsp_ready low in the cycle after the read is loaded, and the
-  // read reaches dlv_ six cycles after that.
+  // a beat taken on rsp_ while watching, before the model counts it
+  function automatic void hold_beat_in(beat_t beat);
+    int t;
+    bit accepted;
+    int done;
+    t = beat.tag;
+    accepted = tag_state[t] == TAG_LIVE && !tag_closed[t] && beat.offset == 64 * tag_arrived[t] && beat.offset < tag_len[t];
+    done = hold_done_reads.size() > 0 ? hold_done_reads[$] : 0;
+    hold_first_beat.push_back(accepted && tag_arrived[t] == 0);
+    hold_done_reads.push_back(done + int'(accepted && tag_arrived[t] + 1 == tag_cells[t]));
+  endfunction
+
+  // A beat waits for a read of its bank with staging full, or for an empty
+  // queue of the next bank, which the burst never meets. The held beat shows
+  // as rsp_ready low in the cycle after the read is loaded, and the read
+  // reaches dlv_ six cycles after that. The first beat of a read can also
+  // wait a single cycle while delivery reads the tag record again, once for
+  // each pick. Only a done read is picked, so the picks are at most the reads
+  // completed by beats ahead of the waiting one, whether their first beat has
+  // left on dlv_ or is still in flight. Low cycles behind a read of the bank
+  // are matched first, so that the record waits use as little of that bound
+  // as they can.
   task automatic check_write_holds(int bank);
+    int by_read;
+    int by_record;
     int unmatched;
-    int read_cycle;
+    int waiting;
+    int picks;
+    bit first_beat;
+    bit repeated;
+    bit record_wait;
+    string reason;
+    by_read = 0;
+    by_record = 0;
     unmatched = 0;
+    record_wait = 1'b0;
     foreach (hold_low[i]) begin
-      read_cycle = hold_low[i] + 6;
-      if (!bank_read_at.exists(read_cycle)) begin
+      waiting = hold_waiting[i];
+      first_beat = waiting >= 0 ? hold_first_beat[waiting] : 1'b0;
+      picks = waiting > 0 ? hold_done_reads[waiting - 1] : 0;
+      repeated = record_wait && hold_low[i - 1] == hold_low[i] - 1;
+      record_wait = 1'b0;
+      if (bank_read_at.exists(hold_low[i] + 6)) begin
+        by_read++;
+      end else if (first_beat && !repeated && by_record < picks) begin
+        by_record++;
+        record_wait = 1'b1;
+      end else begin
         unmatched++;
         if (unmatched == 1) begin
-          fail($sformatf("write hold in bank %0d: rsp_ready low in cycle %0d with no read of the bank behind it", bank, hold_low[i]));
+          if (!first_beat) begin
+            reason = "no first beat of a read waiting";
+          end else if (repeated) begin
+            reason = "a second cycle of the same beat waiting for the tag record";
+          end else begin
+            reason = $sformatf("more tag record waits than the %0d reads done ahead", picks);
+          end
+          fail($sformatf("write hold in bank %0d: rsp_ready low in cycle %0d with no read of the bank behind it and %s", bank, hold_low[i], reason));
         end
       end
     end
-    $display("staging bank %0d: %0d cycles of rsp_ready low, %0d with no read of the bank", bank, hold_low.size(), unmatched);
+    $display("staging bank %0d: %0d cycles of rsp_ready low, %0d behind a read of the bank, %0d behind a tag record read, %0d unexplained", bank, hold_low.size(), by_read, by_record, unmatched);
     if (hold_low.size() == 0) begin
       fail($sformatf("write hold in bank %0d: the watched burst never filled staging", bank));
     end
