@@ -10,18 +10,18 @@ rob_bank,bench_rate_one_qp_4k_pct,100
 rob_bank,bench_rate_one_qp_64b_pct,16.67
 rob_bank,bench_rate_one_qp_64b_read_cycles,6
 rob_bank,bench_rate_two_qp_256b_pct,89.83
-rob_bank,cell_area_um2,2309.37
+rob_bank,cell_area_um2,2312.3
 rob_bank,core_area_um2,15362.6
 rob_bank,die_area_um2,15902.8
 rob_bank,excepted_endpoints,0
 rob_bank,exceptions,2
-rob_bank,hold_slack_ns,0.008032
+rob_bank,hold_slack_ns,0.006725
 rob_bank,period_ns,1
-rob_bank,power_mw,37.5004
-rob_bank,setup_slack_ns,0.013008
+rob_bank,power_mw,37.4719
+rob_bank,setup_slack_ns,0.017136
 rob_bank,synth_cells,9989
 rob_bank,timed_endpoints,14678
-rob_bank,wire_length_um,220760
+rob_bank,wire_length_um,220037
 rob_top,bench_banks_16cell_both_beats_pct,97.63
 rob_top,bench_banks_4cell_both_beats_pct,99.84
 rob_top,bench_beats_in_pct,100
