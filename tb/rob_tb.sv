@@ -2233,12 +2233,13 @@ module rob_tb;
   // queue of the next bank, which the burst never meets. The held beat shows
   // as rsp_ready low in the cycle after the read is loaded, and the read
   // reaches dlv_ six cycles after that. The first beat of a read can also
-  // wait a single cycle while delivery reads the tag record again, once for
-  // each pick. Only a done read is picked, so the picks are at most the reads
-  // completed by beats ahead of the waiting one, whether their first beat has
-  // left on dlv_ or is still in flight. Low cycles behind a read of the bank
-  // are matched first, so that the record waits use as little of that bound
-  // as they can.
+  // wait in each cycle in which delivery picks a read and reads its tag
+  // record. Delivery has two read slots, so such waits come at most two
+  // cycles in a row, and a third fails. Only a done read is picked, so the
+  // picks are at most the reads completed by beats ahead of the waiting one,
+  // whether their first beat has left on dlv_ or is still in flight. Low
+  // cycles behind a read of the bank are matched first, so that the record
+  // waits use as little of that bound as they can.
   task automatic check_write_holds(int bank);
     int by_read;
     int by_record;
@@ -2247,30 +2248,34 @@ module rob_tb;
     int picks;
     bit first_beat;
     bit repeated;
-    bit record_wait;
+    int record_run;
     string reason;
     by_read = 0;
     by_record = 0;
     unmatched = 0;
-    record_wait = 1'b0;
+    record_run = 0;
     foreach (hold_low[i]) begin
       waiting = hold_waiting[i];
       first_beat = waiting >= 0 ? hold_first_beat[waiting] : 1'b0;
       picks = waiting > 0 ? hold_done_reads[waiting - 1] : 0;
-      repeated = record_wait && hold_low[i - 1] == hold_low[i] - 1;
-      record_wait = 1'b0;
+      if (i > 0 && hold_low[i - 1] != hold_low[i] - 1) begin
+        record_run = 0;
+      end
+      repeated = record_run >= 2;
       if (bank_read_at.exists(hold_low[i] + 6)) begin
         by_read++;
+        record_run = 0;
       end else if (first_beat && !repeated && by_record < picks) begin
         by_record++;
-        record_wait = 1'b1;
+        record_run++;
       end else begin
+        record_run = 0;
         unmatched++;
         if (unmatched == 1) begin
           if (!first_beat) begin
             reason = "no first beat of a read waiting";
           end else if (repeated) begin
-            reason = "a second cycle of the same beat waiting for the tag record";
+            reason = "a third cycle in a row of the same beat waiting for the tag record";
           end else begin
             reason = $sformatf("more tag record waits than the %0d reads done ahead", picks);
           end
