@@ -61,8 +61,7 @@
       "+test=reset",
       "+test=tags",
       "+test=queue",
-      "+test=staging",
-      "+test=delivery"
+      "+test=staging"
     ]
   },
   "spec": "doc/specification.rst",

@@ -1926,7 +1926,7 @@ Test plan
 
 The self-checking testbench drives the top's ports and compares every
 response and delivered beat with a scoreboard and, for the directed cases in
-``tests/cases``, with the reference model. It has thirteen runs, each selected
+``tests/cases``, with the reference model. It has twelve runs, each selected
 by ``+test=``. Sign-off runs all of them on the RTL, and on the synthesized
 and final netlists of each level with random and all-ones starts. The bank is
 tested where it stands, and also alone at its ports.
@@ -1941,9 +1941,13 @@ tested where it stands, and also alone at its ports.
      - Sustained workload and ``both_beats_pct`` (see `Throughput`_), idle
        state after it drains
    * - ``rate``
-     - One QP of one-cell reads delivered back to back
-       (``rate_one_qp_64b_read_cycles``), one QP of 64 B, 1 KiB and 4 KiB
-       reads, two QPs of 256 B reads
+     - A backlog of complete two-cell reads delivered while beats arrive
+       one per cycle: first beats of two-cell reads (at least 90 beats on
+       ``dlv_`` in 100 cycles), beats of skipped offsets dropped and
+       counted (the backlog out within 106 cycles), first beats of
+       one-cell reads (at least 45 reads in 100 cycles). One QP of one-cell
+       reads delivered back to back (``rate_one_qp_64b_read_cycles``), one
+       QP of 64 B, 1 KiB and 4 KiB reads, two QPs of 256 B reads
    * - ``admit``
      - Reference-model case, held count, back-to-back admissions with
        exact statuses, admissions around the unlink of a QP's only read
@@ -1977,12 +1981,6 @@ tested where it stands, and also alone at its ports.
    * - ``staging``
      - Reads of cells whose freed index is written again while a dead
        staged entry holds it, staging bursts and write holds in every bank
-   * - ``delivery``
-     - A backlog of complete two-cell reads delivered while beats arrive
-       one per cycle: first beats of two-cell reads (at least 90 beats on
-       ``dlv_`` in 100 cycles), beats of skipped offsets dropped and
-       counted (the backlog out within 106 cycles), first beats of
-       one-cell reads (at least 45 reads in 100 cycles)
 
 .. list-table:: Other simulations
    :header-rows: 1

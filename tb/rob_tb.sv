@@ -1574,8 +1574,10 @@ module rob_tb;
     $display("FIGURE rate_one_qp_64b_read_cycles %0.2f", spacing);
   endtask
 
+  // the delivery cases first, so that DROPPED starts from 0
   task automatic test_rate();
     arm();
+    delivery_cases();
     one_qp_chain(70, 32);
     for (int qp = 64; qp < 72; qp++) begin
       config_write(ADDR_ALPHA + qp, 4);
@@ -2865,15 +2867,13 @@ module rob_tb;
     quiesce();
   endtask
 
-  task automatic test_delivery();
-    arm();
+  task automatic delivery_cases();
     for (int qp = 20; qp < 60; qp++) begin
       config_write(ADDR_ALPHA + qp, 4);
     end
     delivery_two_cell();
     delivery_dropped();
     delivery_one_cell();
-    final_checks();
   endtask
 
   // watchdog
@@ -2918,7 +2918,6 @@ module rob_tb;
       "tags": test_tags();
       "queue": test_queue();
       "staging": test_staging();
-      "delivery": test_delivery();
       default: fail($sformatf("unknown test %s", test_name));
     endcase
     $display("run %s: %0d cycles, %0d reads granted, %0d delivered, %0d forgotten in reset", test_name, cycle, grants, deliveries, forgotten);
