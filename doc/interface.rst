@@ -393,8 +393,8 @@ marks the tag done and closes it. A dropped beat changes nothing else.
 ``rsp_ready`` is low during reset. It is also low for a cycle or more while the
 tracker holds a beat, because a bank's write staging would overflow or the next
 bank's free-index queue is empty, or while an abort fill is written. A beat of
-offset 0 for a read that has not started also waits in each cycle in which
-delivery reads the tag record of a read that it picks. Delivery picks each read
+offset 0 also waits in each cycle in which delivery reads the tag record of a
+read that it picks. Delivery picks each read
 once and has two read slots, so such a beat waits at most two cycles in a row
 for this, and no more cycles in all than the reads that delivery picks.
 

@@ -734,8 +734,8 @@ while the second slot prepares the next read.
 
 #. A pick is taken when the next slot in pick order is free. The tag record
    is read in the pick cycle. The tracker leaves the shared read port to
-   delivery in that cycle and holds an abort or a beat that needs the tag
-   record, so records arrive in pick order whatever arrives on ``rsp_``.
+   delivery in that cycle and holds an abort or a beat of offset 0, so
+   records arrive in pick order whatever arrives on ``rsp_``.
 #. The record gives the QP, ``len`` and the head cell. The slot then holds
    n and the byte count of the last beat (``len`` mod 64, or 64).
 #. The unlink (tag, QP, n) goes to the QP pipeline as soon as the record is

@@ -25,11 +25,12 @@ flat-timing-bad:
 	$(check_env) OUT_DIR=$(CHECKS_DIR)/flat_timing_bad EXTRA_SDC=tests/cases/flat_timing_uncertainty.sdc \
 	  $(pin_check) scripts/flat_timing.sh --expect-fail
 
-# the same on the top's global routes, ahead of its detailed route, with the final bank
+# the same on the top's global routes, ahead of its detailed route, with the
+# final bank; the kit has one RC set, so the SS and FF estimates are equal
 .PHONY: flat-timing-grt
 flat-timing-grt:
 	$(check_env) OUT_DIR=$(CHECKS_DIR)/flat_timing_grt \
-	  TOP_NETLIST=$(BUILD_DIR)/rob_top/route/5_1_grt.v TOP_SPEF=$(BUILD_DIR)/rob_top/route/5_1_grt.spef \
+	  TOP_NETLIST=$(BUILD_DIR)/rob_top/route/5_1_grt.v TOP_SPEF=$(BUILD_DIR)/rob_top/route/5_1_grt_ss.spef \
 	  BANK_NETLIST=$(BUILD_DIR)/rob_bank/final/6_final.v BANK_SPEF=$(BUILD_DIR)/rob_bank/final/6_final.spef \
 	  $(pin_check) scripts/flat_timing.sh
 

@@ -26,8 +26,9 @@ filler_placement $::env(FILL_CELLS)
 global_connect
 check_placement -verbose
 
-# the netlist and the global routes' parasitics, for flat timing before the
-# detailed route (make flat-timing-grt)
+# the netlist and the global routes' parasitics, one SPEF for each corner
+# (5_1_grt_ss.spef, 5_1_grt_ff.spef), for flat timing before the detailed
+# route (make flat-timing-grt)
 estimate_parasitics -global_routing -spef_file $::env(LEVEL_DIR)/route/5_1_grt.spef
 report_top_timing $::env(LEVEL_DIR)/route/timing_grt.txt
 write_verilog $::env(LEVEL_DIR)/route/5_1_grt.v

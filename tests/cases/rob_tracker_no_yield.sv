@@ -64,6 +64,7 @@ module rob_tracker
   logic abort_pending;
   logic abort_inject;
   logic beat_take;
+  logic offset_zero;
   logic record_beat;
   logic [7:0] lookup_tag;
   logic arrival_ren;
@@ -164,9 +165,11 @@ module rob_tracker
   logic [7:0] link_index;
 
   // Only an abort and the first beat of a read need the tag record. The port
-  // is shared with delivery, which takes it in each pick cycle, so an op that
-  // needs the record waits in that cycle.
-  assign record_beat = beat_valid & (beat_offset == 12'd0) & tag_open[beat_tag] & ~tag_started[beat_tag];
+  // is shared with delivery, which takes it in each pick cycle, so an abort
+  // or a beat of offset 0 waits in that cycle. The wait leaves out the tag
+  // flags, which would lengthen the path into the fetch clock gate.
+  assign offset_zero = beat_offset == 12'd0;
+  assign record_beat = beat_valid & offset_zero & tag_open[beat_tag] & ~tag_started[beat_tag];
 
   // abort and beat admission
   assign abort_pending = abort_valid & ~abort_busy;
