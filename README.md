@@ -4,19 +4,20 @@ Chilkoot-ROB is the RDMA read reorder buffer of one 400G SmartNIC port, in ASAP7
 
 ![rob_top routed](runs/images/rob_top_route_6.png)
 
-The picture is the routed top of run `top_route_6`: the L with the transport engine's notch in the northeast, three banks in the west arm and one in the south arm, and the top's logic in the hub channels and below the notch. The bank partition is signed off (run `bank_route_4`). The top is routed to GDS and is **not signed off**: its full sign-off reads SIGNOFF OPEN, and each check that fails stands in `signoff/pending` with its figure. From a fresh checkout, `make bank-signoff` rebuilt the bank to SIGNOFF PASS with the same figures in 1 h 35 min (record `clean_build_1`); `make signoff` has taken the top through its detailed route (5 violations after 40 passes, all in one column of the hub) and into its ECO, and has not yet run to the end.
+The picture is the routed top of run `top_route_6` (commit 34d0964): the L with the transport engine's notch in the northeast, three banks in the west arm and one in the south arm, and the top's logic in the hub channels and below the notch. The bank partition is signed off (SIGNOFF PASS, latest in record `clean_build_2`). The top is **not signed off**. Its RTL changed at commits 4c695db, e9b7211 and 3fbe3fd (the tag record port is delivery's in each pick cycle, and the reset is kept out of the clock-gate enables and the units' decisions, with separate reset registers), so the routed top of run `top_route_6` and its sign-off (SIGNOFF OPEN) are of the earlier RTL. The RTL of commit e9b7211 has been taken from synthesis through the top's global-route stage from a fresh checkout (record `clean_build_2`); commit 3fbe3fd then took the tag flags out of that run's worst path. No top of the current RTL is routed, and none has a final database or sign-off. Each check that fails stands in `signoff/pending` with its figure.
 
 ## Targets and results
 
-Figures come from the runs named; the top's layout figures are from run `top_route_6` (commit 34d0964) unless another run is named. Timing figures rest on typical-only SRAM views and are estimates.
+Figures come from the runs named. The top's layout figures are from run `top_route_6` (commit 34d0964, the RTL before commit 4c695db) unless another run is named. The bench figures are of the current RTL (commit 3fbe3fd). Timing figures rest on typical-only SRAM views and are estimates.
 
 | Target | Specification | Measured | Run, commit |
 |---|---|---|---|
-| Sustained workload, one beat in and one out | at least 95% of cycles | 99.91% at `STAGE_DEPTH` 3, 99.91% at 2 (`both_beats_pct`) | bench `test=workload`, 06c545b; `make rate-depth2`, cec9733 |
+| Sustained workload, one beat in and one out | at least 95% of cycles | 99.66% at `STAGE_DEPTH` 2 and at 3 (`both_beats_pct`) | bench `test=workload` at both depths, 3fbe3fd |
+| Delivery while beats arrive on `rsp_` | one read unlinked every two cycles | 100 beats on `dlv_` in 100 cycles behind first beats of two-cell reads, the 96-beat backlog out in 96 cycles behind beats of skipped offsets, 51 reads in 100 cycles behind first beats of one-cell reads | bench `test=rate` at both depths, 3fbe3fd |
 | Read latency, issue to `dlv_valid` | at most 9 cycles | 6 cycles, asserted in `rob_egress`, and on all 10 beats of a gate-level simulation of the final netlists (`make latency-netlist`) | bench, 06c545b; `top_route_6` |
-| Clock, bank | 1.000 ns at SS; hold at SS and FF | sign-off setup +13.0 ps at SS, hold +8.0 ps at FF, both modes | `bank_route_4`, d3c815f |
+| Clock, bank | 1.000 ns at SS; hold at SS and FF | sign-off setup +17.1 ps at SS, hold +6.7 ps, both modes (8 threads; +13.0 and +8.0 ps at 7 threads in run `bank_route_4`) | `clean_build_2`, 764bb02 |
 | Clock, top | 1.000 ns at SS; hold at SS and FF | sign-off setup +2.6 ps at SS, hold -3.0 ps at FF (8 endpoints) | `top_route_6` |
-| Flat setup and hold across both levels | met at SS and FF | func setup -285 ps at SS (broadcast `wr_data` to four banks), hold -4 ps at FF; bank pin buffers give +126.6 ps through `wr_data` on global routes (trial) | `top_route_6`; `top_grt_7`, b482500 |
+| Flat setup and hold across both levels | met at SS and FF | routed: func setup -285 ps at SS (broadcast `wr_data` to four banks), hold -4 ps at FF. Global routes of the RTL of e9b7211: setup -107 ps at SS (`u_ingress.beat_tag` into the tracker's fetch clock gate, taken out of the path by 3fbe3fd), hold -17 ps at FF, no reset path among the worst (`make flat-timing-grt`) | `top_route_6`; `clean_build_2`, 8cd033b |
 | Bank port budgets at four instances | one set met at every instance | setup -0.095 ns, hold -0.056 ns against 60% budgets | `top_port_budgets_1`, fa745e3 |
 | Cells | bank about 10,000, top about 64,000 (limits 20,000 and 128,000) | bank 9,989 after synthesis, 14,879 routed; top 69,029 after synthesis, 63,169 buffers and ties aside (sign-off's size check passes) | `bank_route_4`; `top_route_6` |
 | Outline and channels | an L within 282.75 x 433.63 um; plain channel at most 12 um; hub channels by the specification's rule | 282.744 x 433.620 um; hub channels 45.900 and 26.352 um (rules 47.520 and 26.676); plain channel 11.610 um; bank start utilization 54.0%, top 40.4% (`make utilization` passes) | `top_route_6`, d1852e4 |
@@ -25,14 +26,21 @@ Figures come from the runs named; the top's layout figures are from run `top_rou
 | Static IR drop | at most 3% per rail (top 2.6%, bank 0.4%) | bank 0.361% VDD; top 2.88% VDD, VSS within its share; sum 3.245% (`make ir-sum`) | `bank_route_4`; `top_route_6` |
 | Electrical | Liberty's and the SDC's limits | bank passes (worst slew 300.8 ps of 320); top 86 pins over the slew limit at SS | `bank_route_4`; `top_route_6` |
 | DRC, LVS, routing | clean | bank clean; top 1 router violation (M2 at the notch's west edge), DRC on 256 of 1,276 windows passes | `bank_route_4`; `top_route_6` |
-| Coverage | 90% of lines and branches | top 99.81% and 99.51%, bank 98.3% and 97.1% | sign-off function checks, 06c545b and 46500d1 |
-| Mutants caught | 26 of 30, 14 of 20 in control | bank 30 and 20; top 29 and 19 | sign-off function checks, 46500d1 (bank), 06c545b (top) |
+| Coverage | 90% of lines and branches | top 99.81% and 99.51%, bank 98.3% and 97.1% | sign-off function checks, fc303bd (top) and 46500d1 (bank) |
+| Mutants caught | 26 of 30, 14 of 20 in control | bank 30 and 20; top 29 and 19 | sign-off function checks, 46500d1 (bank), fc303bd (top) |
 
 ## Signed off and open
 
-Signed off: `rob_bank` (`signoff run signoff/rob_bank.toml --record`: SIGNOFF PASS, 27 checks, run `bank_route_4`, run again in full at commit 0a11789 after the RTL change of 06c545b and the new IR share of 0.4%).
+Signed off: `rob_bank` (`make bank-signoff` from a fresh checkout at commit 764bb02: SIGNOFF PASS, 26 checks, record `clean_build_2`; before it run `bank_route_4`). The bank's RTL and flow are the same at the current commit.
 
-Not signed off: `rob_top` and the flat run. The top's full sign-off of run `top_route_6` reads SIGNOFF OPEN (23 checks pass; slack, clocks, electrical, routing and ir fail), and the project's checks fail on flat timing, port budgets, skew and the IR sum. Each item is a row in `signoff/pending`.
+Not signed off: `rob_top` and the flat run. The latest full sign-off of the top is that of run `top_route_6`, on the RTL before commit e9b7211: SIGNOFF OPEN (23 checks pass; slack, clocks, electrical, routing and ir fail), and the project's checks fail on flat timing, port budgets, skew and the IR sum. The current RTL reaches the top's global-route stage (record `clean_build_2`). Each miss is a row in `signoff/pending`, keyed on the items of its check that it names, so that any other item fails; rows for the setup miss at SS and the hub column's route violations come from the clean build of record `clean_build_1`, short of a sign-off.
+
+Open, in order:
+
+1. The top of the current RTL: detailed route, ECO, final stage, full sign-off, the project's checks and flat timing on the routed database, and this README's figures from that result.
+2. The hub column's congestion (below), which limits the detailed route and its ECO.
+3. Every row of `signoff/pending`; IR on VDD stays open after three attempts.
+4. One clean `make signoff` at one commit, then release 1.0 (`doc/release.rst` is a draft that rests on run `top_route_6`).
 
 What the flow now does about them, each judged short of a detailed route unless stated. Run 8 (record `top_grt_8`) carries them from synthesis of commit 06c545b through its global-route stage (SS setup -104.5 ps and FF hold -33.5 ps after the stage's full global route, 203 gcell edges over); its detailed route was stopped at the end of a session. The clean build (record `clean_build_1`) carries the same changes through its detailed route: 5 violations after 40 passes, all at x 106 to 109 um in the hub; on the route's extraction its ECO's swaps took SS setup from -121.9 to -39.0 ps. No top with these changes has a final database or a sign-off yet.
 
@@ -44,7 +52,7 @@ What the flow now does about them, each judged short of a detailed route unless 
 - Early port registers take the next slower flavour on the same clock cells in the swap stage (record `top_clock_trial_3`).
 - The notch obstruction covers the vertical tracks within two pitches of its west edge (commit 06c545b), against the M2 spacing errors there.
 - The ECO and hold stages restart a stopped detailed route in a fresh session; the hold stage's route then converged to 2 violations, but its buffers cost setup, so the final stays on the swap stage's database (record `top_route_7`).
-- The global route's overflow and run 8's route violations lie in one column of the hub channel, x 104 to 111 um, where the banks' densest pin rows face each other (301 pins on each edge in x 100 to 115 um), the stage's `repair_design` puts 110 BUFx16f wire buffers on the write bits for `u_bank3`, and the clock root stands. Padding or moving those buffers raised the overflow from 188 to 264 and 321, and keeping the column free of cells at placement raised it from 119 to 530 (record `top_hub_trial_1`): the overflow follows the nets that cross the junction, and nothing of it is in the flow. Flat timing on the clean build's global routes gave -94 ps of setup at SS, at the top's own clock-gating check, with no `wr_data` path among the worst: the bank pin buffers took the broadcast write path out of the worst paths, so the write path's microarchitecture stays.
+- The global route's overflow and run 8's route violations lie in one column of the hub channel, x 104 to 111 um, where the banks' densest pin rows face each other (301 pins on each edge in x 100 to 115 um), the stage's `repair_design` puts 110 BUFx16f wire buffers on the write bits for `u_bank3`, and the clock root stands. Padding or moving those buffers raised the overflow from 188 to 264 and 321, and keeping the column free of cells at placement raised it from 119 to 530 (record `top_hub_trial_1`): the overflow follows the nets that cross the junction, and nothing of it is in the flow. Flat timing on the global routes of both clean builds has no `wr_data` path among the worst: the bank pin buffers took the broadcast write path out of the worst paths, so the write path's microarchitecture stays. Clean build 2's final global route leaves 162 of its 255 overflow in this column (record `clean_build_2`).
 - The top's VDD drop lies below the mesh, around the register files (record `top_ir_trial_3`); it is not yet fixed.
 - The port-budgets check took the falling clock edge as its reference and is fixed (record `top_port_budgets_1`).
 - The threshold-swap loop is one file (`flow/scripts/vt_swap.tcl`) for the bank's ECO, the top's ECO and the top's swap stage; the bank taken through its ECO again with it gave the same database and SIGNOFF PASS (run `bank_route_5`). Every ECO stage is judged on its own extraction before the final stage (`make bank-eco-timing`, `make top-hold-timing`).
@@ -52,14 +60,15 @@ What the flow now does about them, each judged short of a detailed route unless 
 Other open items and known limits:
 
 - The reads of one QP leave at most one every 6 cycles (`rate_one_qp_64b_read_cycles`): the unlink waits two cycles for the read's QP and cell count from the tag record, passes three pipeline stages, and the successor is offered after two more registers. It is not a requirement. The data path is full only when the QPs with ready reads bring at least six cells in six cycles. One QP with reads of six cells or more fills it, and so do three QPs with reads of two cells.
-- Surviving mutants of the top are unreachable, shown by two invariants bound into `rob_order` and `rob_admit` that no bench run breaks (`make invariants`, `make invariants-bad`): a freed tag's `delivered_flag` is read only for a held tag, and an unlink in stage 2 is always decided. The dead staged entry drained as live is caught by `test=staging`, and the bank's `output_load` survivor by the bank's port bench.
+- Surviving mutants of the top are unreachable, shown by two invariants bound into `rob_order` and `rob_admit` that no bench run breaks (`make invariants`, `make invariants-bad`): a freed tag's `delivered_flag` is read only for a held tag, and an unlink in stage 2 is always decided. A third, bound into `rob_top`, holds that the tracker and delivery never read the tag record in the same cycle; it fires in 12 of 13 bench runs against a tracker that ignores delivery's pick (`make invariants-yield-bad`). The dead staged entry drained as live is caught by `test=staging`, and the bank's `output_load` survivor by the bank's port bench.
+- The write-hold check of `test=staging` accepts a first beat's wait for a delivery pick, at most two cycles in a row and no more in all than the reads done ahead of it. The limit of two in a row has not been seen to fail: trackers that hold a first beat three or four cycles after two picks in a row pass the run (copies of the RTL outside the repository), while those that hold it after every pick fail on the count. It is a known weakness of the check.
 - The four-state reset simulation reads a netlist that Yosys flattens from the RTL, since Icarus cannot read some of the RTL directly; it also runs on the final netlists (`make reset-xsim-netlist`).
 
 ## Build and test
 
     make test
 
-runs the function checks of both levels (`signoff run --only lock,design,bench,coverage,mutants`), the bank flow through global placement with its floorplan check and scan shift simulation, the four-state reset simulation, the top synthesis and the early sign-off of both levels, in about 14 minutes on three cores. `.ci/run` calls the same target.
+runs the function checks of both levels (`signoff run --only lock,design,bench,coverage,mutants`), the bank flow through global placement with its floorplan check and scan shift simulation, the four-state reset simulation, the top synthesis, the early sign-off of both levels, and the reset-tree check of the synthesized top (`make reset-tree`: five separate reset registers, no clock-gate enable behind any of them, each handshake output one gate of its register and `core_rst_n`; `make reset-tree-bad` must fail), in about 14 minutes on three cores. `.ci/run` calls the same target.
 
     make signoff
 
