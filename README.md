@@ -33,7 +33,7 @@ Figures come from the runs named. The top's layout figures are from run `top_rou
 
 Signed off: `rob_bank` (`make bank-signoff` from a fresh checkout at commit 764bb02: SIGNOFF PASS, 26 checks, record `clean_build_2`; before it run `bank_route_4`). The bank's RTL and flow are the same at the current commit.
 
-Not signed off: `rob_top` and the flat run. The latest full sign-off of the top is that of run `top_route_6`, on the RTL before commit e9b7211: SIGNOFF OPEN (23 checks pass; slack, clocks, electrical, routing and ir fail), and the project's checks fail on flat timing, port budgets, skew and the IR sum. The current RTL reaches the top's global-route stage (record `clean_build_2`). Each miss is a row in `signoff/pending`, keyed on the items of its check that it names, so that any other item fails; rows for the setup miss at SS and the hub column's route violations come from the clean build of record `clean_build_1`, short of a sign-off.
+Not signed off: `rob_top` and the flat run. The latest full sign-off of the top is that of run `top_route_6`, on the RTL before commit 4c695db: SIGNOFF OPEN (23 checks pass; slack, clocks, electrical, routing and ir fail), and the project's checks fail on flat timing, port budgets, skew and the IR sum. The RTL of commit e9b7211 reaches the top's global-route stage (record `clean_build_2`); the current RTL (commit 3fbe3fd) has no layout yet. Each miss is a row in `signoff/pending`, keyed on the items of its check that it names, so that any other item fails; rows for the setup miss at SS and the hub column's route violations come from the clean build of record `clean_build_1`, short of a sign-off.
 
 Open, in order:
 
