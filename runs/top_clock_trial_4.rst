@@ -1,0 +1,107 @@
+Clock balance: what the end of the global-route stage keeps of it
+=================================================================
+
+The global-route stage balances the clock's leaves on its first global
+route (``flow/scripts/clock_balance.tcl``). Sign-off and ``make skew``
+judge the arrivals on the final route, which follows the stage's last full
+global route. These trials compare the two on the databases of record
+``clean_build_2`` (the RTL of commit e9b7211, copied out of its build
+folder before clean build 3 overwrote it) and read the end of clean build
+3's stage. Each ran in a build folder of its own, one thread, with scripts
+outside the repository built from the flow's own (the balance procedures,
+the libraries of ``top_back_corners.tcl``, the stage's routing layers and
+adjustments). Arrivals are at SS on global-route parasitics.
+
+Clean build 2: the balance does not last
+----------------------------------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Database and step
+     - Earliest
+     - 1%
+     - Median
+     - 99%
+     - Latest
+   * - Stage, after its four leaf rounds (``clock_balance_grt.txt``)
+     - 426.2
+     - 492.5
+     - 502.0
+     - 529.2
+     - 543.9
+   * - First session's database (``5_1_grt_setup.odb``), every net
+       routed again
+     - 380.6
+     - 417.9
+     - 479.5
+     - 508.7
+     - 536.4
+   * - Trial A: the tree stage's database, a global route, the stage's
+       gate and leaf steps (1,853 cells)
+     - 415.6
+     - 478.3
+     - 489.0
+     - 503.7
+     - 517.9
+   * - Trial A, then every net routed again
+     - 432.0
+     - 472.0
+     - 501.5
+     - 517.5
+     - 525.4
+   * - Trial B: the first session's database routed again, four more
+       leaf rounds (1,351 cells)
+     - 401.7
+     - 490.8
+     - 501.0
+     - 530.5
+     - 548.8
+   * - Trial B, then every net routed again
+     - 418.2
+     - 491.5
+     - 504.4
+     - 542.1
+     - 552.8
+
+A full global route keeps what the balance did (trials A and B). Trial A
+differs from the stage in two ways: it has no bank pin buffers, and the
+clock nets keep their non-default rules, which the stage takes off. The
+loss therefore comes from one of those or from the first session's steps
+after its balance: the bank clock delays, ``repair_design`` and the setup
+repair on incremental routes. The same delay cells stand before and after
+those steps; the setup repair made four clock buffers SLVT
+(``clkbuf_0_clk``, ``clkbuf_1_1__f_clk``, ``clkbuf_leaf_0_clk`` and
+``delaybuf_4_clk``). On the first session's database routed again, 90
+leaf nets lie more than 50 ps ahead of the stage's aim of 502.3 ps; the
+15 that the script listed are all leaves of ``u_egress``'s output clock,
+whose registers drive ``dlv_data``. The cause was not found.
+
+Trial B's four rounds cost setup: on the same routes the SS setup went
+from -73.5 ps to -133.8 ps, while FF hold went from -43.7 ps to -33.3 ps.
+
+Clean build 3: a few flip-flops on upper nets
+----------------------------------------------
+
+At the end of clean build 3's stage 13,793 of the 13,828 flip-flops lie
+between 460 and 529 ps, so the loss of clean build 2 did not recur there.
+Its 8 earliest flip-flops, 397.0 to 447.9 ps, hang on upper nets of their
+trees beside the buffers of the leaves below (for example
+``clknet_2_2__leaf_u_egress.g_entry[6].u_gate.gated_clk``, 15 loads over
+89 um). The leaf step takes each clock net that drives a flip-flop as one
+branch with every flip-flop below it, and delays it only while all of
+them are ahead of the aim; the later flip-flops below such a net keep it
+from ever being delayed. The latest flip-flops are ``u_admit`` registers
+on two leaf nets of 74 and 79 um with 199 ps of clock slew at SS.
+
+Nothing here is taken into the flow. Two changes follow from the
+figures: a leaf step that gives a net's own flip-flops a branch of their
+own, apart from the buffers that it drives, and leaves of ``u_admit``'s
+registers within the leaf diameter. Both are to be judged at the end of
+the global-route stage, not at its balance.
+
+Not run
+-------
+
+A detailed route of any trial, and any trial on clean build 3's
+databases.

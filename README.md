@@ -4,7 +4,7 @@ Chilkoot-ROB is the RDMA read reorder buffer of one 400G SmartNIC port, in ASAP7
 
 ![rob_top routed](runs/images/rob_top_route_6.png)
 
-The picture is the routed top of run `top_route_6` (commit 34d0964): the L with the transport engine's notch in the northeast, three banks in the west arm and one in the south arm, and the top's logic in the hub channels and below the notch. The bank partition is signed off (SIGNOFF PASS, latest in record `clean_build_2`). The top is **not signed off**. Its RTL changed at commits 4c695db, e9b7211 and 3fbe3fd (the tag record port is delivery's in each pick cycle, and the reset is kept out of the clock-gate enables and the units' decisions, with separate reset registers), so the routed top of run `top_route_6` and its sign-off (SIGNOFF OPEN) are of the earlier RTL. The RTL of commit e9b7211 has been taken from synthesis through the top's global-route stage from a fresh checkout (record `clean_build_2`); commit 3fbe3fd then took the tag flags out of that run's worst path. No top of the current RTL is routed, and none has a final database or sign-off. Each check that fails stands in `signoff/pending` with its figure.
+The picture is the routed top of run `top_route_6` (commit 34d0964): the L with the transport engine's notch in the northeast, three banks in the west arm and one in the south arm, and the top's logic in the hub channels and below the notch. The bank partition is signed off (SIGNOFF PASS, latest in record `clean_build_2`). The top is **not signed off**. Its RTL changed at commits 4c695db, e9b7211 and 3fbe3fd (the tag record port is delivery's in each pick cycle, and the reset is kept out of the clock-gate enables and the units' decisions, with separate reset registers), so the routed top of run `top_route_6` and its sign-off (SIGNOFF OPEN) are of the earlier RTL. The current RTL (commit 3fbe3fd, built at commit f5defa2) has been taken from synthesis through the top's global-route stage (record `clean_build_3`: SS setup -34.9 ps and FF hold -10.2 ps at the stage's end). Its detailed route has started; no top of the current RTL has a final database or sign-off. Each check that fails stands in `signoff/pending` with its figure.
 
 ## Targets and results
 
@@ -17,7 +17,7 @@ Figures come from the runs named. The top's layout figures are from run `top_rou
 | Read latency, issue to `dlv_valid` | at most 9 cycles | 6 cycles, asserted in `rob_egress`, and on all 10 beats of a gate-level simulation of the final netlists (`make latency-netlist`) | bench, 06c545b; `top_route_6` |
 | Clock, bank | 1.000 ns at SS; hold at SS and FF | sign-off setup +17.1 ps at SS, hold +6.7 ps, both modes (8 threads; +13.0 and +8.0 ps at 7 threads in run `bank_route_4`) | `clean_build_2`, 764bb02 |
 | Clock, top | 1.000 ns at SS; hold at SS and FF | sign-off setup +2.6 ps at SS, hold -3.0 ps at FF (8 endpoints) | `top_route_6` |
-| Flat setup and hold across both levels | met at SS and FF | routed: func setup -285 ps at SS (broadcast `wr_data` to four banks), hold -4 ps at FF. Global routes of the RTL of e9b7211: setup -107 ps at SS (`u_ingress.beat_tag` into the tracker's fetch clock gate, taken out of the path by 3fbe3fd), hold -17 ps at FF, no reset path among the worst (`make flat-timing-grt`) | `top_route_6`; `clean_build_2`, 8cd033b |
+| Flat setup and hold across both levels | met at SS and FF | routed: func setup -285 ps at SS (broadcast `wr_data` to four banks), hold -4 ps at FF. Global routes of the current RTL: func setup -22 ps at SS (`u_egress.align_bank` into `u_egress.cross_code`), hold -12 ps at FF in both modes, no reset path and no tag-flag path into the fetch clock gate among the worst (`make flat-timing-grt`; -107 ps on that path for the RTL of e9b7211 in `clean_build_2`) | `top_route_6`; `clean_build_3`, f5defa2 |
 | Bank port budgets at four instances | one set met at every instance | setup -0.095 ns, hold -0.056 ns against 60% budgets | `top_port_budgets_1`, fa745e3 |
 | Cells | bank about 10,000, top about 64,000 (limits 20,000 and 128,000) | bank 9,989 after synthesis, 14,879 routed; top 69,029 after synthesis, 63,169 buffers and ties aside (sign-off's size check passes) | `bank_route_4`; `top_route_6` |
 | Outline and channels | an L within 282.75 x 433.63 um; plain channel at most 12 um; hub channels by the specification's rule | 282.744 x 433.620 um; hub channels 45.900 and 26.352 um (rules 47.520 and 26.676); plain channel 11.610 um; bank start utilization 54.0%, top 40.4% (`make utilization` passes) | `top_route_6`, d1852e4 |
@@ -33,14 +33,15 @@ Figures come from the runs named. The top's layout figures are from run `top_rou
 
 Signed off: `rob_bank` (`make bank-signoff` from a fresh checkout at commit 764bb02: SIGNOFF PASS, 26 checks, record `clean_build_2`; before it run `bank_route_4`). The bank's RTL and flow are the same at the current commit.
 
-Not signed off: `rob_top` and the flat run. The latest full sign-off of the top is that of run `top_route_6`, on the RTL before commit 4c695db: SIGNOFF OPEN (23 checks pass; slack, clocks, electrical, routing and ir fail), and the project's checks fail on flat timing, port budgets, skew and the IR sum. The RTL of commit e9b7211 reaches the top's global-route stage (record `clean_build_2`); the current RTL (commit 3fbe3fd) has no layout yet. Each miss is a row in `signoff/pending`, keyed on the items of its check that it names, so that any other item fails; rows for the setup miss at SS and the hub column's route violations come from the clean build of record `clean_build_1`, short of a sign-off.
+Not signed off: `rob_top` and the flat run. The latest full sign-off of the top is that of run `top_route_6`, on the RTL before commit 4c695db: SIGNOFF OPEN (23 checks pass; slack, clocks, electrical, routing and ir fail), and the project's checks fail on flat timing, port budgets, skew and the IR sum. The current RTL reaches the end of the top's global-route stage (record `clean_build_3`, commit f5defa2); its detailed route, ECO, final stage and sign-off have not run to the end. Each miss is a row in `signoff/pending`, keyed on the items of its check that it names, so that any other item fails; rows for the setup miss at SS and the hub column's route violations come from the clean build of record `clean_build_1`, short of a sign-off.
 
 Open, in order:
 
-1. The top of the current RTL: detailed route, ECO, final stage, full sign-off, the project's checks and flat timing on the routed database, and this README's figures from that result.
-2. The hub column's congestion (below), which limits the detailed route and its ECO.
-3. Every row of `signoff/pending`; IR on VDD stays open after three attempts.
-4. One clean `make signoff` at one commit, then release 1.0 (`doc/release.rst` is a draft that rests on run `top_route_6`).
+1. The top of the current RTL (record `clean_build_3`): detailed route, ECO, final stage, full sign-off, the project's checks and flat timing on the routed database, and this README's figures from that result.
+2. The global route's overflow (below): in the hub column in clean builds 1 and 2, at the notch's inner corner in clean build 3. It limits the detailed route and its ECO.
+3. The clock arrivals at the end of the global-route stage (record `top_clock_trial_4`): flip-flops on upper nets of the tree that the balance never delays, and long leaves of `u_admit` registers.
+4. Every row of `signoff/pending`; IR on VDD stays open after three attempts.
+5. One clean `make signoff` at one commit, then release 1.0 (`doc/release.rst` is a draft that rests on run `top_route_6`).
 
 What the flow now does about them, each judged short of a detailed route unless stated. Run 8 (record `top_grt_8`) carries them from synthesis of commit 06c545b through its global-route stage (SS setup -104.5 ps and FF hold -33.5 ps after the stage's full global route, 203 gcell edges over); its detailed route was stopped at the end of a session. The clean build (record `clean_build_1`) carries the same changes through its detailed route: 5 violations after 40 passes, all at x 106 to 109 um in the hub; on the route's extraction its ECO's swaps took SS setup from -121.9 to -39.0 ps. No top with these changes has a final database or a sign-off yet.
 
@@ -52,7 +53,7 @@ What the flow now does about them, each judged short of a detailed route unless 
 - Early port registers take the next slower flavour on the same clock cells in the swap stage (record `top_clock_trial_3`).
 - The notch obstruction covers the vertical tracks within two pitches of its west edge (commit 06c545b), against the M2 spacing errors there.
 - The ECO and hold stages restart a stopped detailed route in a fresh session; the hold stage's route then converged to 2 violations, but its buffers cost setup, so the final stays on the swap stage's database (record `top_route_7`).
-- The global route's overflow and run 8's route violations lie in one column of the hub channel, x 104 to 111 um, where the banks' densest pin rows face each other (301 pins on each edge in x 100 to 115 um), the stage's `repair_design` puts 110 BUFx16f wire buffers on the write bits for `u_bank3`, and the clock root stands. Padding or moving those buffers raised the overflow from 188 to 264 and 321, and keeping the column free of cells at placement raised it from 119 to 530 (record `top_hub_trial_1`): the overflow follows the nets that cross the junction, and nothing of it is in the flow. Flat timing on the global routes of both clean builds has no `wr_data` path among the worst: the bank pin buffers took the broadcast write path out of the worst paths, so the write path's microarchitecture stays. Clean build 2's final global route leaves 162 of its 255 overflow in this column (record `clean_build_2`).
+- The global route's overflow and run 8's route violations lie in one column of the hub channel, x 104 to 111 um, where the banks' densest pin rows face each other (301 pins on each edge in x 100 to 115 um), the stage's `repair_design` puts 110 BUFx16f wire buffers on the write bits for `u_bank3`, and the clock root stands. Padding or moving those buffers raised the overflow from 188 to 264 and 321, and keeping the column free of cells at placement raised it from 119 to 530 (record `top_hub_trial_1`): the overflow follows the nets that cross the junction, and nothing of it is in the flow. Flat timing on the global routes of both clean builds has no `wr_data` path among the worst: the bank pin buffers took the broadcast write path out of the worst paths, so the write path's microarchitecture stays. Clean build 2's final global route leaves 162 of its 255 overflow in this column (record `clean_build_2`). Clean build 3's leaves 784, 674 of it at x 120 to 150 um, mostly vertical at y 200 to 240 um around the notch's inner corner, on the write data and bank read data, and 67 in the hub column (record `clean_build_3`).
 - The top's VDD drop lies below the mesh, around the register files (record `top_ir_trial_3`); it is not yet fixed.
 - The port-budgets check took the falling clock edge as its reference and is fixed (record `top_port_budgets_1`).
 - The threshold-swap loop is one file (`flow/scripts/vt_swap.tcl`) for the bank's ECO, the top's ECO and the top's swap stage; the bank taken through its ECO again with it gave the same database and SIGNOFF PASS (run `bank_route_5`). Every ECO stage is judged on its own extraction before the final stage (`make bank-eco-timing`, `make top-hold-timing`).

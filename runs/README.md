@@ -51,3 +51,5 @@ that rests on them is an estimate.
 | [clean_build_1](clean_build_1.rst) | both | ce182d8 (bank), 14cacc3 (top) | fresh checkout: bank to SIGNOFF PASS (1 h 35 min, 23.9 GB); top through its global-route stage and, at ad4fe83, its detailed route (40 passes, 5 violations in the hub column) into the ECO's route | bank +13.0 ps (sign-off); top -101.3 ps (global routes) | top -442.5 ps | bank +8.0 ps; top -26.2 ps FF | top 249 (first route) | bank 0; top 5 router violations after the detailed route | top clock balance 29.2 ps 1%-99% |
 | [top_hub_trial_1](top_hub_trial_1.rst) | rob_top | dbdbcee, 2e3439b; 14cacc3 (flat) | trial: run 8's grt-stage database routed globally again with the hub's repair buffers as they stand, padded or moved; flat timing on the clean build's global routes | flat -94 ps (global routes, SS) | flat -383 ps | flat -20 ps FF | 188 as it stands, 264 padded, 321 moved; at placement 119, 530 with the column kept free | not run | 110 BUFx16f wire buffers and 301 pins per bank edge in x 100-115 um |
 | [clean_build_2](clean_build_2.rst) | both | 764bb02 (bank), e9b7211 and 8cd033b (top) | fresh checkout on a new machine: bank to SIGNOFF PASS (1 h 17 min, 8 threads); top of the new RTL from synthesis through its global-route stage (3 h 22 min) | bank +17.1 ps (sign-off); top -115.1 ps (global routes), flat -107 ps | top -1,646.2 ps | bank +6.7 ps; top -17.5 ps FF | top 257 (first route), 255 (final) | bank 0; top not routed | top 68,247 cells after synthesis, 78,042 um2, 1,965 clock delay cells |
+| [clean_build_3](clean_build_3.rst) | rob_top | f5defa2 | the current RTL from synthesis through the global-route stage (3 h 28 min from the placement at 12 threads); detailed route started | -34.9 ps (global routes), flat -22 ps | -34.9 ps | -10.2 ps FF, flat -12 ps FF | 489 (first route), 784 (final, at the notch's inner corner) | not routed when recorded | 68,482 cells after synthesis, 77,942 um2; 1,808 clock delay cells |
+| [top_clock_trial_4](top_clock_trial_4.rst) | rob_top | f5defa2 (scripts outside the repository) | trial: the clock balance on clean build 2's databases, routed again from scratch; clock arrivals at the end of clean build 3's stage | - | - | - | - | not run | flip-flops' 1% arrival 492.5 ps after the balance, 417.9 ps on the first session's database |
