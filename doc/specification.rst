@@ -1371,7 +1371,8 @@ Clock plan
 ~~~~~~~~~~
 
 The top's tree is built by ``flow/scripts/top_back_cts.tcl`` and balanced on
-global routes by ``flow/scripts/top_back_grt.tcl``, in the parts below. The
+global routes by ``flow/scripts/top_back_grt.tcl`` and
+``flow/scripts/top_back_grt_finish.tcl``, in the parts below. The
 banks build their own trees. The mean clock latency of a bank's flip-flops
 behind its clock pin is 229.5 ps at SS (run ``top_route_6``, ``make skew``),
 and the model's latest path is 248.4 ps.
@@ -1406,9 +1407,12 @@ and the model's latest path is 248.4 ps.
        leaf's slew stays within the 60 ps limit at TT.
    * - Balance
      - On global routes, delay cells first on the gated branches and then on
-       the leaves, until 90% of the flip-flops lie within 30 ps at SS. The
-       port registers share the leaves of the other flip-flops, so they lie
-       at the mean arrival within that spread.
+       the leaves, until 90% of the flip-flops lie within 30 ps at SS, and
+       two more leaf rounds after the stage's last full global route, whose
+       routes the detailed route follows. The flip-flops of a net that also
+       drives buffers of the tree get a delay cell of their own. The port
+       registers share the leaves of the other flip-flops, so they lie at
+       the mean arrival within that spread.
    * - Port registers
      - After the ECO, on its extraction: each port register more than 40 ps
        behind the port registers' mean has its leaf buffer and the clock cell

@@ -6,8 +6,8 @@ route (``flow/scripts/clock_balance.tcl``). Sign-off and ``make skew``
 judge the arrivals on the final route, which follows the stage's last full
 global route. These trials compare the two on the databases of record
 ``clean_build_2`` (the RTL of commit e9b7211, copied out of its build
-folder before clean build 3 overwrote it) and read the end of clean build
-3's stage. Each ran in a build folder of its own, one thread, with scripts
+folder before clean build 3 overwrote it) and on clean build 3's stage
+database. Each ran in a build folder of its own, one thread, with scripts
 outside the repository built from the flow's own (the balance procedures,
 the libraries of ``top_back_corners.tcl``, the stage's routing layers and
 adjustments). Arrivals are at SS on global-route parasitics.
@@ -77,8 +77,17 @@ leaf nets lie more than 50 ps ahead of the stage's aim of 502.3 ps; the
 15 that the script listed are all leaves of ``u_egress``'s output clock,
 whose registers drive ``dlv_data``. The cause was not found.
 
-Trial B's four rounds cost setup: on the same routes the SS setup went
-from -73.5 ps to -133.8 ps, while FF hold went from -43.7 ps to -33.3 ps.
+Trial C runs the stage's hold session on the first session's database
+(``top_back_grt_hold.tcl`` with four leaf rounds after its first global
+route). The rounds cost setup ahead of the session's repairs: SS setup
+went from -73.5 to -133.8 ps (TNS -422.5 to -506.6 ps), FF hold from
+-43.7 to -33.3 ps. At the end of
+the session, after its repairs and the stage's full global route: SS setup
+-50.2 ps (TNS -179.9 ps), FF hold -24.4 ps (TNS -1,785.3 ps), and the
+flip-flops at 427.4 earliest, 1% 493.5, median 510.4, 99% 549.7 and 584.2
+ps latest. The early end held, but the latest flip-flop moved from 548.8
+to 584.2 ps, so a balance ahead of the hold session's repairs is not
+taken.
 
 Clean build 3: a few flip-flops on upper nets
 ----------------------------------------------
@@ -94,11 +103,54 @@ them are ahead of the aim; the later flip-flops below such a net keep it
 from ever being delayed. The latest flip-flops are ``u_admit`` registers
 on two leaf nets of 74 and 79 um with 199 ps of clock slew at SS.
 
-Nothing here is taken into the flow. Two changes follow from the
-figures: a leaf step that gives a net's own flip-flops a branch of their
-own, apart from the buffers that it drives, and leaves of ``u_admit``'s
-registers within the leaf diameter. Both are to be judged at the end of
-the global-route stage, not at its balance.
+Trial D: two rounds of the leaf step on clean build 3's stage database
+------------------------------------------------------------------------
+
+For this trial the leaf step gives the flip-flops of an upper net a
+branch of their own, whose delay cell drives only them. Trial D reads
+clean build 3's ``route/5_1_grt.odb``, takes out the fill, routes every
+net again with the stage's layers and adjustments and runs two rounds of
+the leaf step at the stage's 90th-percentile aim (494.3 ps):
+
+.. list-table::
+   :header-rows: 1
+
+   * - State
+     - Earliest
+     - 1%
+     - Median
+     - 99%
+     - Latest
+     - SS setup
+     - FF hold
+   * - Before
+     - 398.3
+     - 466.6
+     - 484.4
+     - 507.8
+     - 531.4
+     - -34.9 ps
+     - -10.2 ps
+   * - After two rounds (682 delay cells)
+     - 444.0
+     - 483.6
+     - 493.6
+     - 507.0
+     - 522.3
+     - -29.5 ps
+     - -10.1 ps
+
+The step found 8 upper nets with flip-flops of their own, one flip-flop
+each. Round 0 delayed 616 of 1,226 branches and round 1 another 66.
+
+Taken into the flow: the leaf step's branches of upper nets
+(``clock_balance.tcl``), and two leaf rounds after the stage's last full
+global route (``top_back_grt_finish.tcl``, ``CLOCK_BALANCE_FINAL_ROUNDS``),
+ahead of the fill, so that the routes that the detailed route follows are
+the balanced ones. The leaves of ``u_admit``'s registers within the leaf
+diameter remain open. The change has not yet run in a whole stage; it
+takes effect in the next run of the global-route stage, and clean build 3
+runs on at f5defa2 without it.
 
 Not run
 -------

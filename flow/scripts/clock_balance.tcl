@@ -76,10 +76,22 @@ proc branches {step} {
       if {$direct == 0 || $driver eq "NULL"} {
         continue
       }
-      # every flip-flop that a delay cell ahead of the driver delays, also
-      # those below the buffers and gates that the net drives besides its
-      # own flip-flops
+      # A net that also drives buffers or gates is an upper net of its tree,
+      # and the flip-flops below those are later than its own. Counted as one
+      # branch with them, its own flip-flops were never delayed (397 to 448 ps
+      # against a median of 481 ps in record clean_build_3), so they form a
+      # branch of their own, whose delay cell drives only them.
       set pins [clock_sinks $net]
+      if {[llength $pins] > $direct} {
+        set own {}
+        foreach iterm [$net getITerms] {
+          if {[$iterm isInputSignal] && [string match SDFH* [[[$iterm getInst] getMaster] getName]]} {
+            lappend own [get_pins [[$iterm getInst] getName]/CLK]
+          }
+        }
+        lappend result [list $own $own]
+        continue
+      }
       set inst [$driver getInst]
       set input [expr {[string match ICG* [[$inst getMaster] getName]] ? "CLK" : "A"}]
       lappend result [list [get_pins [$inst getName]/$input] $pins]

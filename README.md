@@ -47,6 +47,7 @@ What the flow now does about them, each judged short of a detailed route unless 
 
 - Bank pins: a buffer beside every bank input whose net reaches another bank or a far driver, and every bank output whose net spans more than 30 um, ahead of the first global route (`flow/scripts/top_bank_buffers.tcl`, record `top_grt_7`).
 - Clock leaves of at most 12 flip-flops within 20 um (record `top_cts_4`); the clock plan is in the specification, section Clock plan.
+- Clock balance at the end of the global-route stage: two more leaf rounds after the stage's last full global route, and the flip-flops of an upper clock net taken as a branch of their own, after commit f5defa2. On clean build 3's stage database they took the earliest flip-flop from 398.3 to 444.0 ps and the latest from 531.4 to 522.3 ps with setup and hold no worse (record `top_clock_trial_4`); clean build 3 runs on without them, and no stage has run with them yet.
 - Port registers: the swap stage gives the leaf buffer and the cell above each port register more than 40 ps behind the port registers' mean the SL flavour, on the ECO's extraction, before the setup swaps. The late registers are `dlv_data` registers at the west end of one long leaf net of `u_egress`'s output clock, and only extraction shows them late. On run 7d's ECO database the latest port register went from +58.9 to +40.9 ps of the mean with 10 cells, and setup came back to +2.6 ps through the swaps (record `top_clock_trial_3`); no top with it is routed and signed off yet.
 - Hold at FF: the hold misses left after the swaps run from a flip-flop straight into the next scan input, with no cell between them. The swap stage now gives the launching flip-flop of each hold path within 4 ps the next slower flavour where setup keeps its margin; on run 7d's ECO database FF hold went from -3.0 to +1.0 ps with setup unchanged at +2.6 ps (record `top_swap_trial_1`).
 - The global-route stage's hold repair runs in a session of its own, which the makefile stops after 90 minutes (`GRT_HOLD_MINUTES`) and then runs again without the hold repair. In run 8 the repair fixed all but two endpoints by iteration 520 and then looped at one scan input, and no option of the command ended the loop (record `top_grt_8`).
