@@ -101,7 +101,14 @@ trees beside the buffers of the leaves below (for example
 branch with every flip-flop below it, and delays it only while all of
 them are ahead of the aim; the later flip-flops below such a net keep it
 from ever being delayed. The latest flip-flops are ``u_admit`` registers
-on two leaf nets of 74 and 79 um with 199 ps of clock slew at SS.
+on two leaf nets of 74 and 79 um with 199 ps of clock slew at SS. Their 12
+flip-flops each lie within 10 um, at y = 233 to 247 um beside the notch's
+inner corner (``u_admit.slot``, and the ``gnt_data``, ``gnt_tag`` and
+``gnt_qp`` port registers), while the two leaf buffers stand at y = 171.4
+and 171.7 um, as they already did in the tree stage's database
+(``clknet_leaf_75_clk_regs`` and ``clknet_leaf_76_clk_regs``, read with
+OpenROAD's database calls). The clusters meet the leaf limits; the buffers
+were placed 62 to 75 um away.
 
 Trial D: two rounds of the leaf step on clean build 3's stage database
 ------------------------------------------------------------------------
@@ -147,8 +154,8 @@ Taken into the flow: the leaf step's branches of upper nets
 (``clock_balance.tcl``), and two leaf rounds after the stage's last full
 global route (``top_back_grt_finish.tcl``, ``CLOCK_BALANCE_FINAL_ROUNDS``),
 ahead of the fill, so that the routes that the detailed route follows are
-the balanced ones. The leaves of ``u_admit``'s registers within the leaf
-diameter remain open. The change has not yet run in a whole stage; it
+the balanced ones. The leaf buffers placed far from their clusters, as those of
+``u_admit``'s registers, remain open. The change has not yet run in a whole stage; it
 takes effect in the next run of the global-route stage, and clean build 3
 runs on at f5defa2 without it.
 

@@ -39,7 +39,7 @@ Open, in order:
 
 1. The top of the current RTL (record `clean_build_3`): detailed route, ECO, final stage, full sign-off, the project's checks and flat timing on the routed database, and this README's figures from that result.
 2. The global route's overflow (below): in the hub column in clean builds 1 and 2, at the notch's inner corner in clean build 3. It limits the detailed route and its ECO.
-3. The clock arrivals at the end of the global-route stage (record `top_clock_trial_4`): the final leaf rounds have not yet run in a whole stage, and the leaves of `u_admit`'s registers span up to 79 um.
+3. The clock arrivals at the end of the global-route stage (record `top_clock_trial_4`): the final leaf rounds have not yet run in a whole stage, and the tree stage placed the leaf buffers of two clusters of `u_admit` registers beside the notch's inner corner 62 to 75 um from them (199 ps of clock slew at SS on global routes).
 4. Every row of `signoff/pending`; IR on VDD stays open after three attempts.
 5. One clean `make signoff` at one commit, then release 1.0 (`doc/release.rst` is a draft that rests on run `top_route_6`).
 
