@@ -2242,7 +2242,7 @@ module rob_tb;
   // whether their first beat has left on dlv_ or is still in flight. Low
   // cycles behind a read of the bank are matched first, so that the record
   // waits use as little of that bound as they can.
-  task automatic check_write_holds(int bank);
+  function automatic int write_hold_misses(int bank, string label, output string first_miss);
     int by_read;
     int by_record;
     int unmatched;
@@ -2256,6 +2256,7 @@ module rob_tb;
     by_record = 0;
     unmatched = 0;
     record_run = 0;
+    first_miss = "";
     foreach (hold_low[i]) begin
       waiting = hold_waiting[i];
       first_beat = waiting >= 0 ? hold_first_beat[waiting] : 1'b0;
@@ -2281,14 +2282,73 @@ module rob_tb;
           end else begin
             reason = $sformatf("more tag record waits than the %0d reads done ahead", picks);
           end
-          fail($sformatf("write hold in bank %0d: rsp_ready low in cycle %0d with no read of the bank behind it and %s", bank, hold_low[i], reason));
+          first_miss = $sformatf("write hold in bank %0d: rsp_ready low in cycle %0d with no read of the bank behind it and %s", bank, hold_low[i], reason);
         end
       end
     end
-    $display("staging bank %0d: %0d cycles of rsp_ready low, %0d behind a read of the bank, %0d behind a tag record read, %0d unexplained", bank, hold_low.size(), by_read, by_record, unmatched);
+    $display("%s: %0d cycles of rsp_ready low, %0d behind a read of the bank, %0d behind a tag record read, %0d unexplained", label, hold_low.size(), by_read, by_record, unmatched);
+    return unmatched;
+  endfunction
+
+  task automatic check_write_holds(int bank);
+    string first_miss;
+    if (write_hold_misses(bank, $sformatf("staging bank %0d", bank), first_miss) > 0) begin
+      fail(first_miss);
+    end
     if (hold_low.size() == 0) begin
       fail($sformatf("write hold in bank %0d: the watched burst never filled staging", bank));
     end
+  endtask
+
+  // The write-hold check on two recorded traces, ahead of the bursts: one
+  // first beat with four reads done ahead of it waits two cycles in a row
+  // twice, which passes, and then three cycles in a row, which must fail.
+  // In the bursts a bank read explains most low cycles, so no tracker that
+  // breaks only the limit of two in a row has been seen to fail there.
+  function automatic void write_hold_trace(int lows[$]);
+    hold_low.delete();
+    bank_read_at.delete();
+    hold_first_beat.delete();
+    hold_done_reads.delete();
+    hold_waiting.delete();
+    hold_first_beat.push_back(1'b0);
+    hold_done_reads.push_back(4);
+    hold_first_beat.push_back(1'b1);
+    hold_done_reads.push_back(4);
+    foreach (lows[i]) begin
+      hold_low.push_back(lows[i]);
+      hold_waiting.push_back(1);
+    end
+  endfunction
+
+  function automatic bit string_has(string text, string part);
+    for (int i = 0; i + part.len() <= text.len(); i++) begin
+      if (text.substr(i, i + part.len() - 1) == part) begin
+        return 1'b1;
+      end
+    end
+    return 1'b0;
+  endfunction
+
+  task automatic write_hold_check_traces();
+    string first_miss;
+    int misses;
+    write_hold_trace('{100, 101, 200, 201});
+    misses = write_hold_misses(0, "write-hold trace, two waits in a row twice", first_miss);
+    if (misses != 0) begin
+      fail($sformatf("the write-hold check failed a legal trace: %s", first_miss));
+    end
+    write_hold_trace('{300, 301, 302});
+    misses = write_hold_misses(0, "write-hold trace, three waits in a row", first_miss);
+    if (misses != 1 || first_miss.len() == 0 || !string_has(first_miss, "a third cycle in a row")) begin
+      fail($sformatf("the write-hold check passed a third tag record wait in a row (%0d misses: %s)", misses, first_miss));
+    end else begin
+      $display("write-hold check, three waits in a row of one first beat: missed as expected (%s)", first_miss);
+    end
+    hold_low.delete();
+    hold_first_beat.delete();
+    hold_done_reads.delete();
+    hold_waiting.delete();
   endtask
 
   // reads that move the start bank, delivered at once
@@ -2444,6 +2504,7 @@ module rob_tb;
   endtask
 
   task automatic test_staging();
+    write_hold_check_traces();
     arm();
     for (int bank = 0; bank < 4; bank++) begin
       for (int lead = 4; lead <= 6; lead++) begin
