@@ -1404,7 +1404,13 @@ and the model's latest path is 248.4 ps.
        about 50 ps of hold on their inputs.
    * - Leaves
      - At most 12 flip-flops within 20 um for each leaf buffer, so that a
-       leaf's slew stays within the 60 ps limit at TT.
+       leaf's slew stays within the 60 ps limit at TT. The tree builder
+       places its buffers where the tree wants them, and the legalizer moves
+       them to the nearest free site. Left to keep its buffers off macros
+       and blockages by itself, the builder put 99 leaf buffers more than
+       15 um from their flip-flops, most of them on one line below the
+       west bank's south edge, up to 134 um away, with 99 clock pins over
+       60 ps at SS (record ``top_cts_5``).
    * - Balance
      - On global routes, delay cells first on the gated branches and then on
        the leaves, until 90% of the flip-flops lie within 30 ps at SS, and

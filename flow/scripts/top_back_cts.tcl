@@ -36,8 +36,12 @@ foreach inst [$block getInsts] {
 # Each leaf drives at most CTS_LEAF_SIZE flip-flops within CTS_LEAF_DIAMETER.
 # With the tool's own clusters one leaf of run 7d drove 15 flip-flops of
 # u_admit spread up the hub column, 107 ps of slew at TT against 60 ps.
+# The builder's own avoidance of macros and blockages moved 99 leaf buffers
+# more than 15 um from their flip-flops, most onto one line below the west
+# bank, so it is left off and the legalizer places the buffers (record
+# top_cts_5).
 clock_tree_synthesis -sink_clustering_enable -sink_clustering_size $::env(CTS_LEAF_SIZE) \
-  -sink_clustering_max_diameter $::env(CTS_LEAF_DIAMETER) -repair_clock_nets
+  -sink_clustering_max_diameter $::env(CTS_LEAF_DIAMETER) -repair_clock_nets -no_obstruction_aware
 set_propagated_clock [all_clocks]
 estimate_parasitics -placement
 

@@ -53,3 +53,4 @@ that rests on them is an estimate.
 | [clean_build_2](clean_build_2.rst) | both | 764bb02 (bank), e9b7211 and 8cd033b (top) | fresh checkout on a new machine: bank to SIGNOFF PASS (1 h 17 min, 8 threads); top of the new RTL from synthesis through its global-route stage (3 h 22 min) | bank +17.1 ps (sign-off); top -115.1 ps (global routes), flat -107 ps | top -1,646.2 ps | bank +6.7 ps; top -17.5 ps FF | top 257 (first route), 255 (final) | bank 0; top not routed | top 68,247 cells after synthesis, 78,042 um2, 1,965 clock delay cells |
 | [clean_build_3](clean_build_3.rst) | rob_top | f5defa2 | the current RTL from synthesis through the global-route stage (3 h 28 min from the placement at 12 threads); detailed route started | -34.9 ps (global routes), flat -22 ps | -34.9 ps | -10.2 ps FF, flat -12 ps FF | 489 (first route), 784 (final, at the notch's inner corner) | not routed when recorded | 68,482 cells after synthesis, 77,942 um2; 1,808 clock delay cells |
 | [top_clock_trial_4](top_clock_trial_4.rst) | rob_top | f5defa2 (scripts outside the repository) | trial: the clock balance on clean build 2's databases, routed again from scratch; clock arrivals at the end of clean build 3's stage | - | - | - | - | not run | flip-flops' 1% arrival 492.5 ps after the balance, 417.9 ps on the first session's database |
+| [top_cts_5](top_cts_5.rst) | rob_top | 80dbc0f (stage script copied outside the repository) | trial: the tree stage up to its tree database, with and without the tree builder's own obstruction avoidance, on a placement with views of the placed bank | - | - | - | - | not run | leaf buffers over 15 um from their flip-flops 99 to 0; clock pins over 60 ps at SS 99 to 9 |
