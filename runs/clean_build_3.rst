@@ -131,9 +131,11 @@ delays the net. The latest, ``u_admit`` registers, hang on leaf nets of 74
 and 79 um, with 199 ps of clock slew at SS. Record ``top_clock_trial_4``
 has more on the balance.
 
-Not run when this record was written
-------------------------------------
+Not run
+-------
 
-The detailed route (started at 14:40), the ECO, swap, hold and final
-stages, the top's sign-off and ``make -k checks``. They go on in the same
-folder with ``make top-signoff``.
+The detailed route (started at 14:40; 232 violations after its ninth pass
+at 16:25) ended with the session, and the next session ran on a new
+machine, so this build folder and its route are gone. The ECO, swap, hold
+and final stages, the top's sign-off and ``make -k checks`` never ran on
+this build; record ``clean_build_4`` starts again from a fresh checkout.

@@ -1,0 +1,119 @@
+Clean build 4: both levels of the current RTL from a fresh checkout
+===================================================================
+
+A new machine with an empty build folder. A clone of main in a folder of
+its own, at commit 80dbc0f and moved to commit 72d4acf while its bank ran
+(only the bench, the documents and the top's tree stage changed between
+them), runs ``/var/cache/chilkoot-clean/full.sh`` outside the repository:
+``make bank-signoff`` (8 threads on cores 0 to 7, as in clean build 2),
+``make top-bank-views``, ``make top-signoff TOP_CPUS=1-14 THREADS=14`` and
+``make -k checks``, each under ``/usr/bin/time -v``. The RTL is that of
+commit 3fbe3fd. The top's tree stage runs without the tree builder's own
+obstruction avoidance (record ``top_cts_5``), and its global-route stage
+with the final leaf rounds of record ``top_clock_trial_4``.
+
+Bank
+----
+
+``make bank-signoff``: 59 min 43 s wall clock, peak resident memory
+11.6 GB::
+
+    SIGNOFF PASS rob_bank: 26 passed; not applicable: lock, frozen, antenna, rebuilt, levels, goals, faults, record
+
+Sign-off setup at SS +17.1 ps (``setup_slack_ns=0.017136``) and hold
++6.7 ps (``hold_slack_ns=0.006725``), the same as clean build 2 at 8
+threads; power 37.46 mW (37.47 mW in clean build 2). ``runs/signoff.csv``
+holds this run's figures for ``rob_bank``.
+
+Top
+---
+
+``make top-signoff`` started at 17:50 with synthesis; the tree stage ended
+at 18:17 and the global-route stage at 20:22 (2 h 05 min at 14 threads;
+clean build 3 took about 3 h at 12). Each stage of the top below is from
+that run.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Step
+     - Clean build 4 (72d4acf)
+     - Clean build 3 (f5defa2)
+   * - Tree stage, SS setup and hold (``cts/timing.txt``)
+     - +1.4 ps, hold +4.9 ps SS, -4.0 ps FF (TNS -8.5 ps)
+     - +2.3 ps, hold +1.5 ps SS, -4.7 ps FF
+   * - First global route, overflow
+     - 457 (8 min 43 s)
+     - 489
+   * - Timing on the first global routes, before the balance and repair
+     - SS setup -178.4 ps (TNS -7,293.1 ps), FF hold -38.8 ps
+     - -
+   * - Clock balance (``route/clock_balance_grt.txt``)
+     - 1,735 delay cells; 1% to 99% 477.9 to 502.4 ps, earliest 476.8,
+       latest 519.7 ps (before it 433.4 to 508.4, earliest 418.9)
+     - 1,808 delay cells; 477.0 to 510.5 ps, earliest 405.4, latest
+       532.8 ps
+   * - Bank pin buffers
+     - 2,346 on inputs, 821 on outputs
+     - 2,346 on inputs, 821 on outputs
+   * - Setup repair of the first session
+     - to +2.0 ps on the incremental routes (``repair_design``: 1,491
+       buffers on 697 nets)
+     - from -135.0 ps to +9.4 ps
+   * - Hold session before its repair (every net routed again)
+     - SS setup -47.2 ps (``u_tag_rec_ram`` read enable); FF hold -25.8 ps
+       (TNS -3,263.1 ps)
+     - SS setup -71.6 ps; FF hold -23.3 ps
+   * - Hold repair
+     - 1,140 endpoints, ended at +2.8 ps (below the 5 ps margin, RSZ-0064)
+     - 1,335 endpoints, ended at -3.1 ps
+   * - Global route of the hold session, overflow
+     - 677 (7 min 37 s)
+     - -
+   * - Final leaf rounds (``route/clock_balance_final.txt``)
+     - 877 delay cells; 1% to 99% 458.3 to 515.6 ps before, 495.2 to
+       517.5 ps after; earliest 455.8 to 487.9 ps, latest 521.8 to 529.2 ps
+     - not in the flow
+   * - End of the stage (``route/timing_grt.txt``)
+     - SS setup -22.9 ps (TNS -274.1 ps; ``u_admit.s2_forward_word`` into
+       ``u_admit.u_qp_ram``); hold -15.9 ps SS, -10.3 ps FF (TNS
+       -225.1 ps; ``u_egress.check_beat[508]`` into ``fifo_entry[1608]``)
+     - SS setup -34.9 ps (TNS -34.9 ps); FF hold -10.2 ps (TNS -65.2 ps)
+   * - Final congestion report (``route/congestion_final.rpt``)
+     - 886 in 769 gcells, 613 of it vertical
+     - 784 in 666 gcells
+
+Design area 78,046 um2, 64%. Of the final overflow, 664 lie at x = 120 to
+160 um, y = 200 to 240 um, around the notch's inner corner (x = 141.4 um,
+y = 216.8 um), as in clean build 3, and 109 in the hub column at x = 100
+to 120 um. Of the 1,070 nets in the corner's overflowing gcells, 576 are
+the nets of buffers (the bank pin buffers and the stage's repair
+buffers), 53 ``u_tracker.wr_data`` and 45 bank ``rd_data``: the write and
+read data of the two west banks, whose pins face the 13 um channel
+between them and the notch, funnel into the hub at that corner. The map
+(``scripts/congestion_map.py`` on the final report) is
+``runs/images/rob_top_congestion_5.png``.
+
+Flat timing on the global routes
+--------------------------------
+
+``make flat-timing-grt`` on the stage's netlist and SPEF with this build's
+final bank netlist and SPEF at the four instances::
+
+    FIGURE flat_unannotated_drivers_with_loads 0
+    FIGURE flat_setup_wns_func_ss_ns -0.010
+    FIGURE flat_hold_wns_func_ss_ns -0.016
+    FIGURE flat_hold_wns_func_ff_ns -0.009
+    worst setup paths at ss in func:
+        -0.010 ns  u_deliver.walk_slot$_SDFFE_PN0P_/QN -> u_tracker.u_fetch_gate.u_icg/ENA
+        -0.009 ns  u_admit.s2_forward_word$_DFFE_PN_/QN -> u_admit.u_qp_ram.u_macro/wdata_in[51]
+    worst hold paths at ss in func:
+        -0.016 ns  u_ingress.beat_offset[3]$_DFF_P_/QN -> g_bank[1].u_fl_queue.entry[1][3]$_DFFE_PP_/SI
+    FIGURE flat_setup_wns_shift_ss_ns 0.375
+    FIGURE flat_hold_wns_shift_ff_ns -0.007
+    FLAT_TIMING FAIL
+
+Clean build 3 gave func setup -22 ps at SS and hold -12 ps at FF. The hold
+misses are scan paths with no cell between one flip-flop and the next
+scan input, which the swap stage takes on after the ECO.
+

@@ -4,7 +4,7 @@ Chilkoot-ROB is the RDMA read reorder buffer of one 400G SmartNIC port, in ASAP7
 
 ![rob_top routed](runs/images/rob_top_route_6.png)
 
-The picture is the routed top of run `top_route_6` (commit 34d0964): the L with the transport engine's notch in the northeast, three banks in the west arm and one in the south arm, and the top's logic in the hub channels and below the notch. The bank partition is signed off (SIGNOFF PASS, latest in record `clean_build_2`). The top is **not signed off**. Its RTL changed at commits 4c695db, e9b7211 and 3fbe3fd (the tag record port is delivery's in each pick cycle, and the reset is kept out of the clock-gate enables and the units' decisions, with separate reset registers), so the routed top of run `top_route_6` and its sign-off (SIGNOFF OPEN) are of the earlier RTL. The current RTL (commit 3fbe3fd, built at commit f5defa2) has been taken from synthesis through the top's global-route stage (record `clean_build_3`: SS setup -34.9 ps and FF hold -10.2 ps at the stage's end). Its detailed route has started; no top of the current RTL has a final database or sign-off. Each check that fails stands in `signoff/pending` with its figure.
+The picture is the routed top of run `top_route_6` (commit 34d0964): the L with the transport engine's notch in the northeast, three banks in the west arm and one in the south arm, and the top's logic in the hub channels and below the notch. The bank partition is signed off (SIGNOFF PASS, latest in record `clean_build_4`). The top is **not signed off**. Its RTL changed at commits 4c695db, e9b7211 and 3fbe3fd (the tag record port is delivery's in each pick cycle, and the reset is kept out of the clock-gate enables and the units' decisions, with separate reset registers), so the routed top of run `top_route_6` and its sign-off (SIGNOFF OPEN) are of the earlier RTL. The current RTL (commit 3fbe3fd) has been taken from a fresh checkout of commit 72d4acf through the bank's sign-off and the top's global-route stage (record `clean_build_4`: SS setup -22.9 ps and FF hold -10.3 ps at the stage's end); its detailed route has started. No top of the current RTL has a detailed route, a final database or a sign-off (clean build 3's route, at commit f5defa2, was lost with its machine). Each check that fails stands in `signoff/pending` with its figure.
 
 ## Targets and results
 
@@ -15,9 +15,9 @@ Figures come from the runs named. The top's layout figures are from run `top_rou
 | Sustained workload, one beat in and one out | at least 95% of cycles | 99.66% at `STAGE_DEPTH` 2 and at 3 (`both_beats_pct`) | bench `test=workload` at both depths, 3fbe3fd |
 | Delivery while beats arrive on `rsp_` | one read unlinked every two cycles | 100 beats on `dlv_` in 100 cycles behind first beats of two-cell reads, the 96-beat backlog out in 96 cycles behind beats of skipped offsets, 51 reads in 100 cycles behind first beats of one-cell reads | bench `test=rate` at both depths, 3fbe3fd |
 | Read latency, issue to `dlv_valid` | at most 9 cycles | 6 cycles, asserted in `rob_egress`, and on all 10 beats of a gate-level simulation of the final netlists (`make latency-netlist`) | bench, 06c545b; `top_route_6` |
-| Clock, bank | 1.000 ns at SS; hold at SS and FF | sign-off setup +17.1 ps at SS, hold +6.7 ps, both modes (8 threads; +13.0 and +8.0 ps at 7 threads in run `bank_route_4`) | `clean_build_2`, 764bb02 |
+| Clock, bank | 1.000 ns at SS; hold at SS and FF | sign-off setup +17.1 ps at SS, hold +6.7 ps, both modes (8 threads, the same in clean builds 2 and 4; +13.0 and +8.0 ps at 7 threads in run `bank_route_4`) | `clean_build_4`, 72d4acf |
 | Clock, top | 1.000 ns at SS; hold at SS and FF | sign-off setup +2.6 ps at SS, hold -3.0 ps at FF (8 endpoints) | `top_route_6` |
-| Flat setup and hold across both levels | met at SS and FF | routed: func setup -285 ps at SS (broadcast `wr_data` to four banks), hold -4 ps at FF. Global routes of the current RTL: func setup -22 ps at SS (`u_egress.align_bank` into `u_egress.cross_code`), hold -12 ps at FF in both modes, no reset path and no tag-flag path into the fetch clock gate among the worst (`make flat-timing-grt`; -107 ps on that path for the RTL of e9b7211 in `clean_build_2`) | `top_route_6`; `clean_build_3`, f5defa2 |
+| Flat setup and hold across both levels | met at SS and FF | routed: func setup -285 ps at SS (broadcast `wr_data` to four banks), hold -4 ps at FF. Global routes of the current RTL: func setup -10 ps at SS (`u_deliver.walk_slot` into the tracker's fetch clock-gate enable), hold -16 ps at SS and -9 ps at FF in func, -7 ps at FF in shift, no reset path among the worst (`make flat-timing-grt`; -107 ps on the fetch gate's tag-flag path for the RTL of e9b7211 in `clean_build_2`) | `top_route_6`; `clean_build_4`, 72d4acf |
 | Bank port budgets at four instances | one set met at every instance | setup -0.095 ns, hold -0.056 ns against 60% budgets | `top_port_budgets_1`, fa745e3 |
 | Cells | bank about 10,000, top about 64,000 (limits 20,000 and 128,000) | bank 9,989 after synthesis, 14,879 routed; top 69,029 after synthesis, 63,169 buffers and ties aside (sign-off's size check passes) | `bank_route_4`; `top_route_6` |
 | Outline and channels | an L within 282.75 x 433.63 um; plain channel at most 12 um; hub channels by the specification's rule | 282.744 x 433.620 um; hub channels 45.900 and 26.352 um (rules 47.520 and 26.676); plain channel 11.610 um; bank start utilization 54.0%, top 40.4% (`make utilization` passes) | `top_route_6`, d1852e4 |
@@ -31,30 +31,30 @@ Figures come from the runs named. The top's layout figures are from run `top_rou
 
 ## Signed off and open
 
-Signed off: `rob_bank` (`make bank-signoff` from a fresh checkout at commit 764bb02: SIGNOFF PASS, 26 checks, record `clean_build_2`; before it run `bank_route_4`). The bank's RTL and flow are the same at the current commit.
+Signed off: `rob_bank` (`make bank-signoff` from a fresh checkout at commit 72d4acf: SIGNOFF PASS, 26 checks, 59 min 43 s at 8 threads, record `clean_build_4`; before it records `clean_build_2` at 764bb02 and run `bank_route_4`). The bank's RTL and flow are the same at the current commit.
 
-Not signed off: `rob_top` and the flat run. The latest full sign-off of the top is that of run `top_route_6`, on the RTL before commit 4c695db: SIGNOFF OPEN (23 checks pass; slack, clocks, electrical, routing and ir fail), and the project's checks fail on flat timing, port budgets, skew and the IR sum. The current RTL reaches the end of the top's global-route stage (record `clean_build_3`, commit f5defa2); its detailed route, ECO, final stage and sign-off have not run to the end. Each miss is a row in `signoff/pending`, keyed on the items of its check that it names, so that any other item fails; rows for the setup miss at SS and the hub column's route violations come from the clean build of record `clean_build_1`, short of a sign-off.
+Not signed off: `rob_top` and the flat run. The latest full sign-off of the top is that of run `top_route_6`, on the RTL before commit 4c695db: SIGNOFF OPEN (23 checks pass; slack, clocks, electrical, routing and ir fail), and the project's checks fail on flat timing, port budgets, skew and the IR sum. The current RTL reaches the end of the top's global-route stage (record `clean_build_4`, commit 72d4acf); its detailed route, ECO, final stage and sign-off have not run to the end. From a fresh checkout the whole build takes about 10 hours: the bank's sign-off 1 hour and the top to the end of its global-route stage 2.5 hours in clean build 4, the top's detailed route 3 h 11 min in clean build 1, and the ECO with its route, the final stages, the sign-off and the checks after it. It needs a build folder that lasts that long. Each miss is a row in `signoff/pending`, keyed on the items of its check that it names, so that any other item fails; rows for the setup miss at SS and the hub column's route violations come from the clean build of record `clean_build_1`, short of a sign-off.
 
 Open, in order:
 
-1. The top of the current RTL (record `clean_build_3`): detailed route, ECO, final stage, full sign-off, the project's checks and flat timing on the routed database, and this README's figures from that result.
-2. The global route's overflow (below): in the hub column in clean builds 1 and 2, at the notch's inner corner in clean build 3. It limits the detailed route and its ECO.
-3. The clock arrivals at the end of the global-route stage (record `top_clock_trial_4`): the final leaf rounds have not yet run in a whole stage, and the tree stage placed the leaf buffers of two clusters of `u_admit` registers beside the notch's inner corner 62 to 75 um from them (199 ps of clock slew at SS on global routes).
+1. The top of the current RTL (record `clean_build_4`): detailed route, ECO, final stage, full sign-off, the project's checks and flat timing on the routed database, and this README's figures from that result.
+2. The global route's overflow (below): in the hub column in clean builds 1 and 2, at the notch's inner corner in clean builds 3 and 4 (886 at the end of clean build 4's stage, 664 of it at the corner). It limits the detailed route and its ECO.
+3. The clock: the tree stage now places every leaf buffer within 15 um of its flip-flops (record `top_cts_5`), and the final leaf rounds ran in clean build 4's stage (1% to 99% of the flip-flops 495.2 to 517.5 ps, 877 delay cells); whether the clock slew and port skew rows of `signoff/pending` close is known only after a routed sign-off.
 4. Every row of `signoff/pending`; IR on VDD stays open after three attempts.
 5. One clean `make signoff` at one commit, then release 1.0 (`doc/release.rst` is a draft that rests on run `top_route_6`).
 
 What the flow now does about them, each judged short of a detailed route unless stated. Run 8 (record `top_grt_8`) carries them from synthesis of commit 06c545b through its global-route stage (SS setup -104.5 ps and FF hold -33.5 ps after the stage's full global route, 203 gcell edges over); its detailed route was stopped at the end of a session. The clean build (record `clean_build_1`) carries the same changes through its detailed route: 5 violations after 40 passes, all at x 106 to 109 um in the hub; on the route's extraction its ECO's swaps took SS setup from -121.9 to -39.0 ps. No top with these changes has a final database or a sign-off yet.
 
 - Bank pins: a buffer beside every bank input whose net reaches another bank or a far driver, and every bank output whose net spans more than 30 um, ahead of the first global route (`flow/scripts/top_bank_buffers.tcl`, record `top_grt_7`).
-- Clock leaves of at most 12 flip-flops within 20 um (record `top_cts_4`); the clock plan is in the specification, section Clock plan.
-- Clock balance at the end of the global-route stage: two more leaf rounds after the stage's last full global route, and the flip-flops of an upper clock net taken as a branch of their own, after commit f5defa2. On clean build 3's stage database they took the earliest flip-flop from 398.3 to 444.0 ps and the latest from 531.4 to 522.3 ps with setup and hold no worse (record `top_clock_trial_4`); clean build 3 runs on without them, and no stage has run with them yet.
+- Clock leaves of at most 12 flip-flops within 20 um (record `top_cts_4`), and the tree builder without its own obstruction avoidance, which had put 99 leaf buffers more than 15 um from their flip-flops (record `top_cts_5`); the clock plan is in the specification, section Clock plan.
+- Clock balance at the end of the global-route stage: two more leaf rounds after the stage's last full global route, and the flip-flops of an upper clock net taken as a branch of their own (commit 1a66b66). On clean build 3's stage database they took the earliest flip-flop from 398.3 to 444.0 ps and the latest from 531.4 to 522.3 ps with setup and hold no worse (record `top_clock_trial_4`). In clean build 4's stage they added 877 delay cells and took the earliest flip-flop from 455.8 to 487.9 ps and the latest from 521.8 to 529.2 ps (record `clean_build_4`).
 - Port registers: the swap stage gives the leaf buffer and the cell above each port register more than 40 ps behind the port registers' mean the SL flavour, on the ECO's extraction, before the setup swaps. The late registers are `dlv_data` registers at the west end of one long leaf net of `u_egress`'s output clock, and only extraction shows them late. On run 7d's ECO database the latest port register went from +58.9 to +40.9 ps of the mean with 10 cells, and setup came back to +2.6 ps through the swaps (record `top_clock_trial_3`); no top with it is routed and signed off yet.
 - Hold at FF: the hold misses left after the swaps run from a flip-flop straight into the next scan input, with no cell between them. The swap stage now gives the launching flip-flop of each hold path within 4 ps the next slower flavour where setup keeps its margin; on run 7d's ECO database FF hold went from -3.0 to +1.0 ps with setup unchanged at +2.6 ps (record `top_swap_trial_1`).
 - The global-route stage's hold repair runs in a session of its own, which the makefile stops after 90 minutes (`GRT_HOLD_MINUTES`) and then runs again without the hold repair. In run 8 the repair fixed all but two endpoints by iteration 520 and then looped at one scan input, and no option of the command ended the loop (record `top_grt_8`).
 - Early port registers take the next slower flavour on the same clock cells in the swap stage (record `top_clock_trial_3`).
 - The notch obstruction covers the vertical tracks within two pitches of its west edge (commit 06c545b), against the M2 spacing errors there.
 - The ECO and hold stages restart a stopped detailed route in a fresh session; the hold stage's route then converged to 2 violations, but its buffers cost setup, so the final stays on the swap stage's database (record `top_route_7`).
-- The global route's overflow and run 8's route violations lie in one column of the hub channel, x 104 to 111 um, where the banks' densest pin rows face each other (301 pins on each edge in x 100 to 115 um), the stage's `repair_design` puts 110 BUFx16f wire buffers on the write bits for `u_bank3`, and the clock root stands. Padding or moving those buffers raised the overflow from 188 to 264 and 321, and keeping the column free of cells at placement raised it from 119 to 530 (record `top_hub_trial_1`): the overflow follows the nets that cross the junction, and nothing of it is in the flow. Flat timing on the global routes of both clean builds has no `wr_data` path among the worst: the bank pin buffers took the broadcast write path out of the worst paths, so the write path's microarchitecture stays. Clean build 2's final global route leaves 162 of its 255 overflow in this column (record `clean_build_2`). Clean build 3's leaves 784, 674 of it at x 120 to 150 um, mostly vertical at y 200 to 240 um around the notch's inner corner, on the write data and bank read data, and 67 in the hub column (record `clean_build_3`).
+- The global route's overflow and run 8's route violations lie in one column of the hub channel, x 104 to 111 um, where the banks' densest pin rows face each other (301 pins on each edge in x 100 to 115 um), the stage's `repair_design` puts 110 BUFx16f wire buffers on the write bits for `u_bank3`, and the clock root stands. Padding or moving those buffers raised the overflow from 188 to 264 and 321, and keeping the column free of cells at placement raised it from 119 to 530 (record `top_hub_trial_1`): the overflow follows the nets that cross the junction, and nothing of it is in the flow. Flat timing on the global routes of both clean builds has no `wr_data` path among the worst: the bank pin buffers took the broadcast write path out of the worst paths, so the write path's microarchitecture stays. Clean build 2's final global route leaves 162 of its 255 overflow in this column (record `clean_build_2`). Clean build 3's leaves 784, 674 of it at x 120 to 150 um, mostly vertical at y 200 to 240 um around the notch's inner corner, on the write data and bank read data, and 67 in the hub column (record `clean_build_3`). Clean build 4's leaves 886, 664 of it at x 120 to 160 um, y 200 to 240 um, where the write and read data of the two west banks, whose pins face the 13 um channel beside the notch, funnel into the hub, and 109 in the hub column (record `clean_build_4`, map `runs/images/rob_top_congestion_5.png`).
 - The top's VDD drop lies below the mesh, around the register files (record `top_ir_trial_3`); it is not yet fixed.
 - The port-budgets check took the falling clock edge as its reference and is fixed (record `top_port_budgets_1`).
 - The threshold-swap loop is one file (`flow/scripts/vt_swap.tcl`) for the bank's ECO, the top's ECO and the top's swap stage; the bank taken through its ECO again with it gave the same database and SIGNOFF PASS (run `bank_route_5`). Every ECO stage is judged on its own extraction before the final stage (`make bank-eco-timing`, `make top-hold-timing`).
