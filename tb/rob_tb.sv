@@ -328,6 +328,7 @@ module rob_tb;
   bit hold_first_beat[$];
   int hold_done_reads[$];
   int hold_waiting[$];
+  string first_miss_text;
   bit hold_idle_before = 1'b0;
 
   // dlv_ready rises this many cycles after a release is taken on req_, so that with no beat in
@@ -2351,6 +2352,96 @@ module rob_tb;
     hold_waiting.delete();
   endtask
 
+  // First beats into one bank while delivery picks reads whose cells all lie
+  // in the other banks. One QP holds a backlog of three-cell reads that
+  // avoid the bank and, granted after them, one-cell reads in the bank, so
+  // that delivery reaches the one-cell reads only after the watch; pads of
+  // another QP, delivered first, keep the start bank in step. No read of the
+  // bank is delivered while watching, so no staging hold explains a low
+  // cycle: each must be a tag record wait of a first beat in a pick cycle,
+  // at most two in a row. The backlog counts as done ahead of every beat.
+  task automatic record_wait_burst(int bank, int backlog, int count);
+    int reads[$];
+    int singles[$];
+    int pads[$];
+    int tag;
+    int target;
+    pad_start((bank + 1) % 4);
+    exact_admission = 1'b1;
+    config_write(ADDR_ALPHA + 204, 4);
+    config_write(ADDR_ALPHA + 205, 4);
+    for (int i = 0; i < backlog; i++) begin
+      tag = lowest_free_tag();
+      expect_read(204, 192, GRANT, tag, "record wait backlog");
+      reads.push_back(tag);
+      tag = lowest_free_tag();
+      expect_read(205, 64, GRANT, tag, "record wait pad");
+      pads.push_back(tag);
+    end
+    for (int i = 0; i < count; i++) begin
+      tag = lowest_free_tag();
+      expect_read(205, 192, GRANT, tag, "record wait pad");
+      pads.push_back(tag);
+      tag = lowest_free_tag();
+      expect_read(204, 64, GRANT, tag, "record wait single");
+      singles.push_back(tag);
+    end
+    exact_admission = 1'b0;
+    foreach (reads[i]) begin
+      if (tag_bank[reads[i]] == bank || (tag_bank[reads[i]] + 1) % 4 == bank || (tag_bank[reads[i]] + 2) % 4 == bank) begin
+        fail($sformatf("record wait burst: backlog read of tag %0d has a cell in bank %0d", reads[i], bank));
+      end
+    end
+    foreach (singles[i]) begin
+      if (tag_bank[singles[i]] != bank) begin
+        fail($sformatf("record wait burst: one-cell read of tag %0d starts in bank %0d, not %0d", singles[i], tag_bank[singles[i]], bank));
+      end
+    end
+
+    // pads out first, then the backlog done with delivery stopped
+    target = beats_taken_count;
+    foreach (pads[i]) begin
+      complete_read(pads[i]);
+      target += tag_cells[pads[i]];
+    end
+    wait_beats(target);
+    quiesce();
+    dlv_ready_pct = 0;
+    foreach (reads[i]) begin
+      complete_read(reads[i]);
+      target += tag_cells[reads[i]];
+    end
+    wait_beats(target);
+    wait_cycles(30);
+
+    hold_bank = bank;
+    hold_low.delete();
+    bank_read_at.delete();
+    hold_first_beat.delete();
+    hold_done_reads.delete();
+    hold_waiting.delete();
+    hold_first_beat.push_back(1'b0);
+    hold_done_reads.push_back(backlog);
+    hold_watch = 1'b1;
+    dlv_ready_pct = 100;
+    foreach (singles[i]) begin
+      complete_read(singles[i]);
+    end
+    target += count;
+    wait_beats(target);
+    hold_watch = 1'b0;
+    if (bank_read_at.size() > 0) begin
+      fail($sformatf("record wait burst: %0d reads of bank %0d delivered while watching", bank_read_at.size(), bank));
+    end
+    if (write_hold_misses(bank, $sformatf("record waits bank %0d", bank), first_miss_text) > 0) begin
+      fail(first_miss_text);
+    end
+    if (hold_low.size() == 0) begin
+      fail($sformatf("record wait burst in bank %0d: no first beat waited for the tag record", bank));
+    end
+    quiesce();
+  endtask
+
   // reads that move the start bank, delivered at once
   task automatic pad_start(int target);
     int tag;
@@ -2517,6 +2608,9 @@ module rob_tb;
       staging_burst(bank, 30, 60, 60, 0, 0);
       staging_burst(bank, 30, 50, 35, 7 + bank, 1);
       staging_burst(bank, 30, 50, 100, 0, 0, 1'b1);
+    end
+    for (int bank = 0; bank < 4; bank++) begin
+      record_wait_burst(bank, 30, 40);
     end
     final_checks();
   endtask

@@ -63,7 +63,7 @@ Other open items and known limits:
 
 - The reads of one QP leave at most one every 6 cycles (`rate_one_qp_64b_read_cycles`): the unlink waits two cycles for the read's QP and cell count from the tag record, passes three pipeline stages, and the successor is offered after two more registers. It is not a requirement. The data path is full only when the QPs with ready reads bring at least six cells in six cycles. One QP with reads of six cells or more fills it, and so do three QPs with reads of two cells.
 - Surviving mutants of the top are unreachable, shown by two invariants bound into `rob_order` and `rob_admit` that no bench run breaks (`make invariants`, `make invariants-bad`): a freed tag's `delivered_flag` is read only for a held tag, and an unlink in stage 2 is always decided. A third, bound into `rob_top`, holds that the tracker and delivery never read the tag record in the same cycle; it fires in 12 of 13 bench runs against a tracker that ignores delivery's pick (`make invariants-yield-bad`). The dead staged entry drained as live is caught by `test=staging`, and the bank's `output_load` survivor by the bank's port bench.
-- The write-hold check of `test=staging` accepts a first beat's wait for a delivery pick, at most two cycles in a row and no more in all than the reads done ahead of it. Ahead of its bursts the test feeds the check two recorded traces: a first beat that waits two cycles in a row twice passes, and one that waits three in a row must fail, which it does (the bench log's line `write-hold check, three waits in a row of one first beat: missed as expected`; with the check's limit raised to three, the run fails). In the bursts themselves a read of the bank explains most low cycles, so a tracker that breaks only the limit of two in a row passes the run: one that holds a first beat three cycles after every fourth pick did (a copy of the RTL outside the repository), while one that holds it two cycles after every pick fails on the count. It is a known weakness of the check.
+- The write-hold check of `test=staging` accepts a first beat's wait for a delivery pick, at most two cycles in a row and no more in all than the reads done ahead of it. In the staging bursts a read of the bank explains most low cycles, so the test also runs record-wait bursts: first beats into one bank while delivery picks reads with no cell in that bank, so that every low cycle must be a tag record wait. A tracker that holds a first beat three cycles after every fourth pick (a copy of the RTL outside the repository) passes the staging bursts and fails the record-wait bursts on the limit of two in a row; one that holds it two cycles after every pick fails the staging bursts on the count. Ahead of the bursts the check also runs on two recorded traces: two waits in a row pass and three fail.
 - The four-state reset simulation reads a netlist that Yosys flattens from the RTL, since Icarus cannot read some of the RTL directly; it also runs on the final netlists (`make reset-xsim-netlist`).
 
 ## Build and test
