@@ -83,6 +83,22 @@ that run.
      - 886 in 769 gcells, 613 of it vertical
      - 784 in 666 gcells
 
+Where the stage's time went (the log's last line read once a minute by a
+script outside the repository): first global route 9 min, clock balance
+23 min, ``repair_design`` on global-route parasitics 26 min,
+``repair_timing`` 14 min, then in the hold session the full global route
+8 min, hold repair 13 min, setup and slew repair 4 min, the incremental
+route after them 8 min, the final leaf rounds 10 min and the rest
+(antennas, fill, reports) 6 min.
+
+Clock drivers against their flip-flops (a script outside the repository
+that compares each clock net's driver with its flip-flops' centroid): on
+the tree database the farthest are upper nets of gated branches with one
+flip-flop beside their buffers, 15.3 to 22.4 um; at the end of the stage,
+where those flip-flops have a branch of their own, none is more than
+5.8 um away (clean build 3: leaf buffers 62 to 75 um from their
+flip-flops, record ``top_clock_trial_4``).
+
 Design area 78,046 um2, 64%. Of the final overflow, 664 lie at x = 120 to
 160 um, y = 200 to 240 um, around the notch's inner corner (x = 141.4 um,
 y = 216.8 um), as in clean build 3, and 109 in the hub column at x = 100
@@ -93,6 +109,18 @@ read data of the two west banks, whose pins face the 13 um channel
 between them and the notch, funnel into the hub at that corner. The map
 (``scripts/congestion_map.py`` on the final report) is
 ``runs/images/rob_top_congestion_5.png``.
+
+The same nets by where their cells stand (a script outside the repository
+on the stage's database): 450 of the 1,070 have every cell in the channel
+(x = 128.2 to 141.4 um, y above 172.5 um), 370 join the channel to the hub
+and 350 touch a bank pin buffer. Beside the west bank below the notch
+(y = 172.5 to 216.8 um) the channel holds 309 bank pin buffers, more
+than 1,100 cells whose names carry no unit (239 XNOR2 among them), 115
+BUFx16 and 232 cells of ``u_egress`` and ``u_admit``; from y = 216.8
+to 260 um it holds 163 BUFx16 and 89 BUFx2 wire buffers and 90 cells of
+``u_admit``. Not tried: keeping logic other than the pin buffers out of
+the channel (a trial that kept the hub column free of cells raised the
+overflow there, record ``top_hub_trial_1``).
 
 Flat timing on the global routes
 --------------------------------

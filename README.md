@@ -39,7 +39,7 @@ Open, in order:
 
 1. The top of the current RTL (record `clean_build_4`): detailed route, ECO, final stage, full sign-off, the project's checks and flat timing on the routed database, and this README's figures from that result.
 2. The global route's overflow (below): in the hub column in clean builds 1 and 2, at the notch's inner corner in clean builds 3 and 4 (886 at the end of clean build 4's stage, 664 of it at the corner). It limits the detailed route and its ECO.
-3. The clock: the tree stage now places every leaf buffer within 15 um of its flip-flops (record `top_cts_5`), and the final leaf rounds ran in clean build 4's stage (1% to 99% of the flip-flops 495.2 to 517.5 ps, 877 delay cells); whether the clock slew and port skew rows of `signoff/pending` close is known only after a routed sign-off.
+3. The clock: the tree stage now places the leaf buffers beside their flip-flops (record `top_cts_5`; at the end of clean build 4's global-route stage no clock net's driver lies more than 5.8 um from its flip-flops' centroid), and the final leaf rounds ran in clean build 4's stage (1% to 99% of the flip-flops 495.2 to 517.5 ps, 877 delay cells); whether the clock slew and port skew rows of `signoff/pending` close is known only after a routed sign-off.
 4. Every row of `signoff/pending`; IR on VDD stays open after three attempts.
 5. One clean `make signoff` at one commit, then release 1.0 (`doc/release.rst` is a draft that rests on run `top_route_6`).
 
