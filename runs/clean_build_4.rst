@@ -145,3 +145,27 @@ Clean build 3 gave func setup -22 ps at SS and hold -12 ps at FF. The hold
 misses are scan paths with no cell between one flip-flop and the next
 scan input, which the swap stage takes on after the ECO.
 
+Detailed route
+--------------
+
+The route started at 20:22 at 14 threads; the machine's memory in use
+read 23 to 28 GB while it ran. Violations after each pass::
+
+    43,748  16,932  14,725  2,534  1,350  866  625  570  480  453
+       335     207     204    100
+
+that is 100 after 14 passes at 21:55 (clean build 3: 232 after 9 passes in
+1 h 45 min; clean build 1: 578 after 10). The router's report after pass
+10 holds 335: 209 in the hub column (x = 100 to 120 um, y = 120 to
+180 um) and 113 below the notch's inner corner (x = 120 to 160 um, y = 200
+to 240 um); 111 end-of-line keep-outs, 94 shorts, 66 metal spacing, on M2
+to M4 mostly.
+
+Not run
+-------
+
+The route did not end: the build was stopped at about 22:20 with it, so
+this record has no routed database, and the ECO, swap, hold and final
+stages, the top's sign-off and ``make -k checks`` did not run. In a build
+folder that is kept, ``make top-signoff`` goes on from the global-route
+stage's database.

@@ -4,7 +4,7 @@ Chilkoot-ROB is the RDMA read reorder buffer of one 400G SmartNIC port, in ASAP7
 
 ![rob_top routed](runs/images/rob_top_route_6.png)
 
-The picture is the routed top of run `top_route_6` (commit 34d0964): the L with the transport engine's notch in the northeast, three banks in the west arm and one in the south arm, and the top's logic in the hub channels and below the notch. The bank partition is signed off (SIGNOFF PASS, latest in record `clean_build_4`). The top is **not signed off**. Its RTL changed at commits 4c695db, e9b7211 and 3fbe3fd (the tag record port is delivery's in each pick cycle, and the reset is kept out of the clock-gate enables and the units' decisions, with separate reset registers), so the routed top of run `top_route_6` and its sign-off (SIGNOFF OPEN) are of the earlier RTL. The current RTL (commit 3fbe3fd) has been taken from a fresh checkout of commit 72d4acf through the bank's sign-off and the top's global-route stage (record `clean_build_4`: SS setup -22.9 ps and FF hold -10.3 ps at the stage's end); its detailed route has started. No top of the current RTL has a detailed route, a final database or a sign-off (clean build 3's route, at commit f5defa2, was lost with its machine). Each check that fails stands in `signoff/pending` with its figure.
+The picture is the routed top of run `top_route_6` (commit 34d0964): the L with the transport engine's notch in the northeast, three banks in the west arm and one in the south arm, and the top's logic in the hub channels and below the notch. The bank partition is signed off (SIGNOFF PASS, latest in record `clean_build_4`). The top is **not signed off**. Its RTL changed at commits 4c695db, e9b7211 and 3fbe3fd (the tag record port is delivery's in each pick cycle, and the reset is kept out of the clock-gate enables and the units' decisions, with separate reset registers), so the routed top of run `top_route_6` and its sign-off (SIGNOFF OPEN) are of the earlier RTL. The current RTL (commit 3fbe3fd) has been taken from a fresh checkout of commit 72d4acf through the bank's sign-off and the top's global-route stage (record `clean_build_4`: SS setup -22.9 ps and FF hold -10.3 ps at the stage's end); its detailed route was at 100 violations after 14 passes when the build stopped, unfinished. No top of the current RTL has a detailed route, a final database or a sign-off (clean build 3's route, at commit f5defa2, was lost with its machine). Each check that fails stands in `signoff/pending` with its figure.
 
 ## Targets and results
 
