@@ -176,10 +176,17 @@ top-hub-trial: $(TOP_DIR)/route/5_1_grt.odb $(FLOW_DIR)/scripts/top_hub_trial.tc
 # (flow/scripts/top_keepout_trial.tcl, top_place_grt_trial.tcl); the trial's
 # placement lies in keepout_trial/, the congestion reports in place_trial/
 KEEPOUT_TRIAL_BOXES ?= 98 127.2 116 172
+# 1: the keep-out is removed ahead of the bank pin buffers
+KEEPOUT_TRIAL_RELEASE ?= 0
+# the first legalization's reach in um, x and y (empty: the legalizer's own);
+# cells that the global placement leaves over a bank beside the keep-out lie
+# farther from a free site than the legalizer's own reach. The trial runs a
+# copy of top_place.tcl with this one call changed.
+KEEPOUT_TRIAL_DISPLACEMENT ?=
 KEEPOUT_TRIAL_DIR = $(TOP_DIR)/keepout_trial
 PLACE_TRIAL_DIR = $(TOP_DIR)/place_trial
 place_grt_trial = $(call orfs,rob_top) run RUN_SCRIPT=$(FLOW_DIR)/scripts/top_place_grt_trial.tcl \
-  RUN_LOG_NAME_STEM=place_trial_$(1) PLACE_TRIAL_NAME=$(1) PLACE_TRIAL_DB=$(2) PLACE_TRIAL_DIR=$(PLACE_TRIAL_DIR) && \
+  RUN_LOG_NAME_STEM=place_trial_$(1) PLACE_TRIAL_NAME=$(1) PLACE_TRIAL_DB=$(2) PLACE_TRIAL_DIR=$(PLACE_TRIAL_DIR) $(3) && \
   cp $(TOP_DIR)/orfs/logs/asap7/rob_top/base/place_trial_$(1).log $(PLACE_TRIAL_DIR)/
 .PHONY: top-keepout-trial
 top-keepout-trial: $(TOP_DIR)/place/3_place.odb $(FLOW_DIR)/scripts/top_keepout_trial.tcl \
@@ -188,9 +195,11 @@ top-keepout-trial: $(TOP_DIR)/place/3_place.odb $(FLOW_DIR)/scripts/top_keepout_
 	taskset -c $(TOP_CPUS) $(call orfs,rob_top) LEVEL_DIR=$(KEEPOUT_TRIAL_DIR) WORK_HOME=$(KEEPOUT_TRIAL_DIR)/orfs \
 	  run RUN_SCRIPT=$(FLOW_DIR)/scripts/top_keepout_trial.tcl RUN_LOG_NAME_STEM=keepout_trial \
 	  KEEPOUT_TRIAL_SOURCE=$(TOP_DIR)/pdn/2_3_pdn.odb KEEPOUT_TRIAL_BOXES='$(KEEPOUT_TRIAL_BOXES)' && \
+	sed '0,/^detailed_placement$$/s//detailed_placement$(if $(KEEPOUT_TRIAL_DISPLACEMENT), -max_displacement {$(KEEPOUT_TRIAL_DISPLACEMENT)})/' \
+	  $(FLOW_DIR)/scripts/top_place.tcl > $(KEEPOUT_TRIAL_DIR)/top_place_trial.tcl && \
 	{ taskset -c $(TOP_CPUS) $(call orfs,rob_top) LEVEL_DIR=$(KEEPOUT_TRIAL_DIR) WORK_HOME=$(KEEPOUT_TRIAL_DIR)/orfs \
-	  run RUN_SCRIPT=$(FLOW_DIR)/scripts/top_place.tcl RUN_LOG_NAME_STEM=top_place || \
+	  run RUN_SCRIPT=$(KEEPOUT_TRIAL_DIR)/top_place_trial.tcl RUN_LOG_NAME_STEM=top_place || \
 	  echo "keep-out trial: the placement's final check failed; the trial reads its unchecked database"; } && \
 	test -f $(KEEPOUT_TRIAL_DIR)/place/3_place_unchecked.odb && \
 	taskset -c $(TOP_CPUS) $(call place_grt_trial,base,$(TOP_DIR)/place/3_place.odb) && \
-	taskset -c $(TOP_CPUS) $(call place_grt_trial,keepout,$(KEEPOUT_TRIAL_DIR)/place/3_place_unchecked.odb)
+	taskset -c $(TOP_CPUS) $(call place_grt_trial,keepout,$(KEEPOUT_TRIAL_DIR)/place/3_place_unchecked.odb,PLACE_TRIAL_RELEASE='$(if $(filter 1,$(KEEPOUT_TRIAL_RELEASE)),$(KEEPOUT_TRIAL_BOXES))')

@@ -14,9 +14,35 @@ foreach {layer adjustment} $::env(ROUTING_ADJUSTMENTS) {
   set_global_routing_layer_adjustment $layer $adjustment
 }
 
+set name $::env(PLACE_TRIAL_NAME)
+
+# PLACE_TRIAL_RELEASE: the keep-out's boxes (x0 y0 x1 y1 in um), whose
+# placement blockages are removed ahead of the bank pin buffers, so that the
+# keep-out holds the placer's cells only and the pin buffers still stand
+# beside their pins
+if {[info exists ::env(PLACE_TRIAL_RELEASE)] && $::env(PLACE_TRIAL_RELEASE) ne ""} {
+  set block [ord::get_db_block]
+  set dbu [$block getDbUnitsPerMicron]
+  foreach {x0 y0 x1 y1} $::env(PLACE_TRIAL_RELEASE) {
+    set wanted [list [expr {round($x0 * $dbu)}] [expr {round($y0 * $dbu)}] \
+      [expr {round($x1 * $dbu)}] [expr {round($y1 * $dbu)}]]
+    set found 0
+    foreach blockage [$block getBlockages] {
+      set box [$blockage getBBox]
+      if {[list [$box xMin] [$box yMin] [$box xMax] [$box yMax]] eq $wanted} {
+        odb::dbBlockage_destroy $blockage
+        incr found
+      }
+    }
+    if {$found != 1} {
+      error "place trial $name: $found placement blockages at $x0 $y0 $x1 $y1 um, expected 1"
+    }
+    puts "place trial $name: keep-out $x0 $y0 $x1 $y1 um removed"
+  }
+}
+
 # the stage's bank pin buffers
 source $::env(FLOW_SCRIPTS)/top_bank_buffers.tcl
-set name $::env(PLACE_TRIAL_NAME)
 set buffer_report [open $::env(PLACE_TRIAL_DIR)/bank_buffers_$name.txt w]
 detailed_placement
 bank_pin_buffers $::env(BANK_PIN_LIMIT) $::env(BANK_PIN_INPUT_CELL) $::env(BANK_PIN_OUTPUT_CELL) 1.5 $buffer_report
