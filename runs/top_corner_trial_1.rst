@@ -5,7 +5,7 @@ A trial on clean build 4's databases (record ``clean_build_4``, commit
 72d4acf), in a build folder of its own, on one core and one thread beside
 that build's detailed route. Its pdn and placed databases and its bank
 views were copied into the trial's folder, which the trial's make was
-told to take as built::
+told to take as built (the target and scripts of commit ede8b0c)::
 
     make top-keepout-trial BUILD_DIR=<trial>/mk TOP_CPUS=0 THREADS=1 \
       -o <trial>/mk/rob_top/place/3_place.odb \
