@@ -104,12 +104,48 @@ The trial's placement fails the placement's final check only on the 410
 row-end and tap cells that the floorplan put inside the box before the
 blockage, as in the hub column's trial; it reads the unchecked database.
 
+The tree stage
+--------------
+
+The trial's placed database, with the keep-out's blockage removed (a
+script outside the repository), then went through the flow's tree stage
+in a third build folder of the trial, one thread on core 0, 1 h 07 min::
+
+    make top-cts BUILD_DIR=<trial>/mk2 TOP_CPUS=0 THREADS=1 \
+      -o <trial>/mk2/rob_top/place/3_place.odb
+
+The stage's report (``cts/timing.txt``) against clean build 4's:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Tree stage
+     - SS setup
+     - FF hold
+     - Hold buffers
+     - Design area
+   * - clean build 4 (14 threads)
+     - +1.4 ps
+     - -4.0 ps (TNS -8.5 ps)
+     - 8,094
+     - 76,938 um2
+   * - the trial's placement (1 thread)
+     - +9.5 ps
+     - +0.1 ps
+     - 7,157
+     - 76,859 um2
+
+The tree stage's repair takes back what the placement lost: the trial's
+tree database meets setup at SS and hold at FF, which clean build 4's did
+not. The thread counts differ, so the two repairs are not the same run of
+the same program; the figures compare stages, not settings.
+
 Not run
 -------
 
-The tree stage and the global-route stage on the trial's placement, so the
-stage's final overflow with clock tree, repair buffers and hold cells, and
-the stage's timing, are not known; nor a detailed route. The keep-out is
-not in the flow: the build of record ``clean_build_4`` is on the placement
-without it, and taking it into the flow means a new top from its
-placement on (about 8 hours to a routed sign-off).
+The global-route stage on the trial's tree database, so the stage's final
+overflow with its clock balance, bank pin buffers, repair buffers and hold
+cells, and the stage's timing, are not known; nor a detailed route. The
+keep-out is not in the flow: the build of record ``clean_build_4`` is on
+the placement without it, and taking it into the flow means a new top
+from its placement on (about 8 hours to a routed sign-off).

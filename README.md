@@ -38,7 +38,7 @@ Not signed off: `rob_top` and the flat run. The latest full sign-off of the top 
 Open, in order:
 
 1. The top of the current RTL (record `clean_build_4`): detailed route, ECO, final stage, full sign-off, the project's checks and flat timing on the routed database, and this README's figures from that result.
-2. The global route's overflow (below): in the hub column in clean builds 1 and 2, at the notch's inner corner in clean builds 3 and 4 (886 at the end of clean build 4's stage, 664 of it at the corner). It limits the detailed route and its ECO.
+2. The global route's overflow (below): in the hub column in clean builds 1 and 2, at the notch's inner corner in clean builds 3 and 4 (886 at the end of clean build 4's stage, 664 of it at the corner). It limits the detailed route and its ECO. A trial placement that keeps the channel beside the notch free of the placer's cells takes a global route of the placement (no clock tree) from 318 to 22, at a placed TNS of -2,657.3 ps against -584.7 ps, and the tree stage on that placement ends at SS setup +9.5 ps and FF hold +0.1 ps against +1.4 ps and -4.0 ps (record `top_corner_trial_1`); it is not in the flow, and its global-route stage has not run.
 3. The clock: the tree stage now places the leaf buffers beside their flip-flops (record `top_cts_5`; at the end of clean build 4's global-route stage no clock net's driver lies more than 5.8 um from its flip-flops' centroid), and the final leaf rounds ran in clean build 4's stage (1% to 99% of the flip-flops 495.2 to 517.5 ps, 877 delay cells); whether the clock slew and port skew rows of `signoff/pending` close is known only after a routed sign-off.
 4. Every row of `signoff/pending`; IR on VDD stays open after three attempts.
 5. One clean `make signoff` at one commit, then release 1.0 (`doc/release.rst` is a draft that rests on run `top_route_6`).
