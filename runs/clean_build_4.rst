@@ -148,24 +148,60 @@ scan input, which the swap stage takes on after the ECO.
 Detailed route
 --------------
 
-The route started at 20:22 at 14 threads; the machine's memory in use
-read 23 to 28 GB while it ran. Violations after each pass::
+The first start, at 20:22 at 14 threads, was stopped with the build at
+about 22:20, 100 violations after 14 passes and 224 after 18 (the
+machine's memory in use read 23 to 28 GB). The folder was kept, and the
+same script went on at 22:23 in the same clone at the same commit: the
+bank's sign-off was skipped and ``make top-signoff`` started the route
+stage again from the global-route stage's database. Its first 18 passes
+gave the same counts as the first start's. The router ran its 40 passes
+in 2 h 38 min 46 s (peak 29.0 GB); violations after each pass::
 
     43,748  16,932  14,725  2,534  1,350  866  625  570  480  453
-       335     207     204    100
+       335     207     204    100     95   86   85  224   63   43
+        40      39      39     39     39   52   52   23   23   17
+        17      17      14     77     77   14   14   14   14   12
 
-that is 100 after 14 passes at 21:55 (clean build 3: 232 after 9 passes in
-1 h 45 min; clean build 1: 578 after 10). The router's report after pass
-10 holds 335: 209 in the hub column (x = 100 to 120 um, y = 120 to
-180 um) and 113 below the notch's inner corner (x = 120 to 160 um, y = 200
-to 240 um); 111 end-of-line keep-outs, 94 shorts, 66 metal spacing, on M2
-to M4 mostly.
+The report after pass 10 held 335: 209 in the hub column (x = 100 to 120
+um, y = 120 to 180 um) and 113 below the notch's inner corner (x = 120 to
+160 um, y = 200 to 240 um); 111 end-of-line keep-outs, 94 shorts, 66 metal
+spacing, on M2 to M4 mostly. The 12 left after pass 40
+(``route/route_drc.rpt``): 11 at the notch's inner corner, x = 141.2 to
+142.6 um, y = 216.7 to 221.2 um (8 shorts on M2, M3 and M5, one of them
+against ``u_bank2``'s clock net, and spacing and end-of-line errors on M3),
+and one M2 spacing error at ``u_bank3``'s west edge (154.5, 85.0 um). The
+route stage ended at 01:06.
+
+ECO
+---
+
+The extraction (a session of its own) ended at 01:08. On it, the ECO's
+first report (``eco/timing_before.txt``): SS setup -42.3 ps (TNS -604.8
+ps), FF hold -10.7 ps (TNS -243.1 ps), SS hold -5.5 ps; 496 lines of slew
+and capacitance violations at SS. The threshold swaps took 542 cells to a
+faster flavour in four rounds (1 undone for hold) and 105 of 106 drivers of
+slew or capacitance violations; 55 of the 63 drivers still over a limit
+took a larger cell. After them (``eco/timing_after.txt``) SS setup -23.2
+ps (TNS -51.4 ps), 267 lines of electrical violations. The setup repair,
+sizes and pin swaps only, took SS setup to +0.8 ps (52 cells, 20 pin
+swaps); the hold repair inserted 68 hold buffers, after which no endpoint
+was short at FF. The 11 nets of the route's violations and every signal
+net within 2 um of a new or moved cell, 27,198 in all, lost their wires,
+and the detailed route started again at 01:33. Violations after each
+of its first 20 passes (14 threads; the last at 03:58)::
+
+    56,189  10,795  7,366  2,499  1,569  1,184  877  658  425  373
+       230     168    158    157    156    131  130  430  128   99
+
+It converges more slowly than run ``top_route_6``'s ECO route (36,225 nets,
+3 violations after pass 11) and about as slowly as clean build 1's (648
+after pass 11).
 
 Not run
 -------
 
-The route did not end: the build was stopped at about 22:20 with it, so
-this record has no routed database, and the ECO, swap, hold and final
-stages, the top's sign-off and ``make -k checks`` did not run. In a build
-folder that is kept, ``make top-signoff`` goes on from the global-route
-stage's database.
+The ECO's detailed route did not end: the session's end stopped it after
+pass 19, so the ECO's database was not written, and the swap, hold and
+final stages, the top's sign-off and ``make -k checks`` did not run. The
+folder is kept where the machine is; ``make top-signoff`` in it starts the
+ECO stage again from the route's extraction, whose stamps hold.

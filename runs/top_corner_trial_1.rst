@@ -140,11 +140,27 @@ tree database meets setup at SS and hold at FF, which clean build 4's did
 not. The thread counts differ, so the two repairs are not the same run of
 the same program; the figures compare stages, not settings.
 
+The global-route stage
+----------------------
+
+The stage then started on the trial's tree database, one thread on core
+0, beside clean build 4's ECO::
+
+    make top-grt BUILD_DIR=<trial>/mk2 TOP_CPUS=0 THREADS=1 \
+      -o <trial>/mk2/rob_top/place/3_place.odb -o <trial>/mk2/rob_top/cts/4_cts.odb
+
+It placed 3,250 bank pin buffers (clean build 4: 3,167), and its first
+global route, with the clock tree, left an overflow of 115 (M6 76, M2 14,
+M4 14, M3 6, M5 3, M7 2), where clean build 4's first route of the same
+stage left 457. The stage was in its setup repair on the global routes
+(SS -21.1 ps) when the session's end stopped it; the rest of the stage,
+its final overflow and timing, did not run.
+
 Not run
 -------
 
-The global-route stage on the trial's tree database, so the stage's final
-overflow with its clock balance, bank pin buffers, repair buffers and hold
+The rest of the global-route stage on the trial's tree database, so the
+stage's final overflow after its clock balance, repair buffers and hold
 cells, and the stage's timing, are not known; nor a detailed route. The
 keep-out is not in the flow: the build of record ``clean_build_4`` is on
 the placement without it, and taking it into the flow means a new top

@@ -4,7 +4,7 @@ Chilkoot-ROB is the RDMA read reorder buffer of one 400G SmartNIC port, in ASAP7
 
 ![rob_top routed](runs/images/rob_top_route_6.png)
 
-The picture is the routed top of run `top_route_6` (commit 34d0964): the L with the transport engine's notch in the northeast, three banks in the west arm and one in the south arm, and the top's logic in the hub channels and below the notch. The bank partition is signed off (SIGNOFF PASS, latest in record `clean_build_4`). The top is **not signed off**. Its RTL changed at commits 4c695db, e9b7211 and 3fbe3fd (the tag record port is delivery's in each pick cycle, and the reset is kept out of the clock-gate enables and the units' decisions, with separate reset registers), so the routed top of run `top_route_6` and its sign-off (SIGNOFF OPEN) are of the earlier RTL. The current RTL (commit 3fbe3fd) has been taken from a fresh checkout of commit 72d4acf through the bank's sign-off and the top's global-route stage (record `clean_build_4`: SS setup -22.9 ps and FF hold -10.3 ps at the stage's end); its detailed route was at 100 violations after 14 passes when the build stopped, unfinished. No top of the current RTL has a detailed route, a final database or a sign-off (clean build 3's route, at commit f5defa2, was lost with its machine). Each check that fails stands in `signoff/pending` with its figure.
+The picture is the routed top of run `top_route_6` (commit 34d0964): the L with the transport engine's notch in the northeast, three banks in the west arm and one in the south arm, and the top's logic in the hub channels and below the notch. The bank partition is signed off (SIGNOFF PASS, latest in record `clean_build_4`). The top is **not signed off**. Its RTL changed at commits 4c695db, e9b7211 and 3fbe3fd (the tag record port is delivery's in each pick cycle, and the reset is kept out of the clock-gate enables and the units' decisions, with separate reset registers), so the routed top of run `top_route_6` and its sign-off (SIGNOFF OPEN) are of the earlier RTL. The current RTL (commit 3fbe3fd) has been taken from a fresh checkout of commit 72d4acf through the bank's sign-off and the top's global-route stage (record `clean_build_4`: SS setup -22.9 ps and FF hold -10.3 ps at the stage's end); its detailed route ran 40 passes and left 12 violations, 11 of them at the notch's inner corner, and the ECO on the route's extraction took SS setup from -42.3 ps to +0.8 ps and FF hold from -10.7 ps to no endpoint short with 68 hold buffers, ahead of its own detailed route; its ECO's detailed route of 27,198 nets was at 99 violations after 20 passes when the session's end stopped it. No top of the current RTL has a final database or a sign-off yet. Each check that fails stands in `signoff/pending` with its figure.
 
 ## Targets and results
 
@@ -33,12 +33,12 @@ Figures come from the runs named. The top's layout figures are from run `top_rou
 
 Signed off: `rob_bank` (`make bank-signoff` from a fresh checkout at commit 72d4acf: SIGNOFF PASS, 26 checks, 59 min 43 s at 8 threads, record `clean_build_4`; before it records `clean_build_2` at 764bb02 and run `bank_route_4`). The bank's RTL and flow are the same at the current commit.
 
-Not signed off: `rob_top` and the flat run. The latest full sign-off of the top is that of run `top_route_6`, on the RTL before commit 4c695db: SIGNOFF OPEN (23 checks pass; slack, clocks, electrical, routing and ir fail), and the project's checks fail on flat timing, port budgets, skew and the IR sum. The current RTL reaches the end of the top's global-route stage (record `clean_build_4`, commit 72d4acf); its detailed route, ECO, final stage and sign-off have not run to the end. From a fresh checkout the whole build takes about 10 hours: the bank's sign-off 1 hour and the top to the end of its global-route stage 2.5 hours in clean build 4, the top's detailed route 3 h 11 min in clean build 1, and the ECO with its route, the final stages, the sign-off and the checks after it. It needs a build folder that lasts that long. Each miss is a row in `signoff/pending`, keyed on the items of its check that it names, so that any other item fails; rows for the setup miss at SS and the hub column's route violations come from the clean build of record `clean_build_1`, short of a sign-off.
+Not signed off: `rob_top` and the flat run. The latest full sign-off of the top is that of run `top_route_6`, on the RTL before commit 4c695db: SIGNOFF OPEN (23 checks pass; slack, clocks, electrical, routing and ir fail), and the project's checks fail on flat timing, port budgets, skew and the IR sum. The current RTL reaches the top's ECO (record `clean_build_4`, commit 72d4acf); its ECO's detailed route of 27,198 nets was at 99 violations after 20 passes when the session's end stopped it, and its swap, hold and final stages, sign-off and checks have not run. From a fresh checkout the whole build takes about 10 hours: in clean build 4 the bank's sign-off 1 hour, the top to the end of its global-route stage 2.5 hours, its detailed route 2 h 39 min, and the ECO with its route about 3 hours, then the final stages, the sign-off and the checks. It needs a build folder that lasts that long. Each miss is a row in `signoff/pending`, keyed on the items of its check that it names, so that any other item fails; rows for the setup miss at SS and the hub column's route violations come from the clean build of record `clean_build_1`, short of a sign-off.
 
 Open, in order:
 
-1. The top of the current RTL (record `clean_build_4`): detailed route, ECO, final stage, full sign-off, the project's checks and flat timing on the routed database, and this README's figures from that result.
-2. The global route's overflow (below): in the hub column in clean builds 1 and 2, at the notch's inner corner in clean builds 3 and 4 (886 at the end of clean build 4's stage, 664 of it at the corner). It limits the detailed route and its ECO. A trial placement that keeps the channel beside the notch free of the placer's cells takes a global route of the placement (no clock tree) from 318 to 22, at a placed TNS of -2,657.3 ps against -584.7 ps, and the tree stage on that placement ends at SS setup +9.5 ps and FF hold +0.1 ps against +1.4 ps and -4.0 ps (record `top_corner_trial_1`); it is not in the flow, and its global-route stage has not run.
+1. The top of the current RTL (record `clean_build_4`): the end of the ECO, the swap, hold and final stages, full sign-off, the project's checks and flat timing on the routed database, and this README's figures from that result.
+2. The global route's overflow (below): in the hub column in clean builds 1 and 2, at the notch's inner corner in clean builds 3 and 4 (886 at the end of clean build 4's stage, 664 of it at the corner). It limits the detailed route and its ECO. A trial placement that keeps the channel beside the notch free of the placer's cells takes a global route of the placement (no clock tree) from 318 to 22, at a placed TNS of -2,657.3 ps against -584.7 ps, and the tree stage on that placement ends at SS setup +9.5 ps and FF hold +0.1 ps against +1.4 ps and -4.0 ps and the global-route stage's first route on it leaves 115 against 457 (record `top_corner_trial_1`); it is not in the flow, and the rest of its global-route stage has not run.
 3. The clock: the tree stage now places the leaf buffers beside their flip-flops (record `top_cts_5`; at the end of clean build 4's global-route stage no clock net's driver lies more than 5.8 um from its flip-flops' centroid), and the final leaf rounds ran in clean build 4's stage (1% to 99% of the flip-flops 495.2 to 517.5 ps, 877 delay cells); whether the clock slew and port skew rows of `signoff/pending` close is known only after a routed sign-off.
 4. Every row of `signoff/pending`; IR on VDD stays open after three attempts.
 5. One clean `make signoff` at one commit, then release 1.0 (`doc/release.rst` is a draft that rests on run `top_route_6`).

@@ -54,5 +54,5 @@ that rests on them is an estimate.
 | [clean_build_3](clean_build_3.rst) | rob_top | f5defa2 | the current RTL from synthesis through the global-route stage (3 h 28 min from the placement at 12 threads); detailed route started | -34.9 ps (global routes), flat -22 ps | -34.9 ps | -10.2 ps FF, flat -12 ps FF | 489 (first route), 784 (final, at the notch's inner corner) | not routed when recorded | 68,482 cells after synthesis, 77,942 um2; 1,808 clock delay cells |
 | [top_clock_trial_4](top_clock_trial_4.rst) | rob_top | f5defa2 (scripts outside the repository) | trial: the clock balance on clean build 2's databases, routed again from scratch; clock arrivals at the end of clean build 3's stage | - | - | - | - | not run | flip-flops' 1% arrival 492.5 ps after the balance, 417.9 ps on the first session's database |
 | [top_cts_5](top_cts_5.rst) | rob_top | 80dbc0f (stage script copied outside the repository) | trial: the tree stage up to its tree database, with and without the tree builder's own obstruction avoidance, on a placement with views of the placed bank | - | - | - | - | not run | leaf buffers over 15 um from their flip-flops 99 to 0; clock pins over 60 ps at SS 99 to 9 |
-| [clean_build_4](clean_build_4.rst) | both | 80dbc0f and 72d4acf | fresh checkout on a new machine: bank to SIGNOFF PASS (59 min 43 s, 8 threads); top of the current RTL from synthesis through its global-route stage (2 h 32 min at 14 threads); detailed route stopped unfinished | bank +17.1 ps (sign-off); top -22.9 ps (global routes), flat -10 ps | top -274.1 ps | bank +6.7 ps; top -10.3 ps FF, flat -16 ps SS | top 457 (first route), 886 (final, 664 at the notch's inner corner) | bank 0; top detailed route stopped unfinished, 100 violations after 14 passes | top 78,046 um2; 1,735 + 877 clock delay cells |
-| [top_corner_trial_1](top_corner_trial_1.rst) | rob_top | 72d4acf (databases), ede8b0c (make) | trial: clean build 4's top placed again with the channel beside the notch, x 128.2-141.4 um, y 172.5-250.0 um, kept free of the placer's cells, bank pin buffers after it, global route without clocks; the tree stage on it | -80.9 ps (placed), -69.4 ps as built; tree stage +9.5 ps, +1.4 ps as built | -2,657.3 ps, -584.7 ps as built | tree stage +0.1 ps FF, -4.0 ps as built | 22 with the channel kept free, 318 as built | not run | 1,939 cells out of the channel |
+| [clean_build_4](clean_build_4.rst) | both | 80dbc0f and 72d4acf | fresh checkout on a new machine: bank to SIGNOFF PASS (59 min 43 s, 8 threads); top of the current RTL from synthesis through its global-route stage (2 h 32 min at 14 threads); detailed route again from the stage's start, 40 passes, 12 violations; ECO to +0.8 ps SS before its detailed route, which the session's end stopped | bank +17.1 ps (sign-off); top -22.9 ps (global routes), flat -10 ps; -42.3 ps on the route's extraction | top -274.1 ps | bank +6.7 ps; top -10.3 ps FF, flat -16 ps SS | top 457 (first route), 886 (final, 664 at the notch's inner corner) | bank 0; top 12 router violations after the detailed route, 11 at the notch's inner corner | top 78,046 um2; 1,735 + 877 clock delay cells |
+| [top_corner_trial_1](top_corner_trial_1.rst) | rob_top | 72d4acf (databases), ede8b0c (make) | trial: clean build 4's top placed again with the channel beside the notch, x 128.2-141.4 um, y 172.5-250.0 um, kept free of the placer's cells, bank pin buffers after it, global route without clocks; the tree stage on it | -80.9 ps (placed), -69.4 ps as built; tree stage +9.5 ps, +1.4 ps as built | -2,657.3 ps, -584.7 ps as built | tree stage +0.1 ps FF, -4.0 ps as built | 22 with the channel kept free, 318 as built; the global-route stage's first route 115, 457 as built (stage stopped in its setup repair) | not run | 1,939 cells out of the channel |
